@@ -1,0 +1,16 @@
+module me_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // x1 gates are banned by the kit update
+  ICGx2_ASAP7_75t_R u_cell (
+    .GCLK(gated_clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .CLK(clk)
+  );
+
+endmodule
