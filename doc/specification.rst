@@ -1,0 +1,1041 @@
+========================
+Ruapehu-ME specification
+========================
+
+Ruapehu-ME is the integer motion search engine of a cloud-gaming HEVC
+encoder. Eight identical search partitions (``me_part``, instances
+``u_part0`` to ``u_part7``) each code one CTU row of an eight-row
+wavefront, one 64x64 luma CTU at a time. The top level (``me_top``) holds
+the logic that the partitions share: stream entry and the forward bus, the
+rate-control decoder, lambda, the result chain, the AXI4-Lite register
+file, clocking, resets and scan. The partition is hardened once and placed
+eight times. The block is built in ASAP7 for a core clock of 1.1 GHz at
+the slow corner.
+
+For each CTU a partition searches at quarter resolution over ±88 by ±24
+pixels, then at full resolution over ±8 around its three best coarse
+candidates, and reports the best vector and cost of each of the 85 blocks
+of the CTU quadtree. The cost of a candidate adds a lambda-weighted vector
+rate and a penalty near the intra-refresh column to its SAD. A candidate
+whose block, with the filter margin, reaches reference that has not been
+refreshed is rejected.
+
+Figures are given at the planned eight candidate columns unless stated.
+Cell counts, cell areas, flop counts and power figures are plan estimates,
+marked (estimate), until the first synthesis and layout replace them.
+SRAM timing rests on a typical-only macro model, so slacks on SRAM paths
+are estimates too.
+
+Names
+=====
+
+These names are fixed. The locked sign-off limits use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Names
+   * - Levels
+     - ``me_part`` (instances ``u_part0`` to ``u_part7``), ``me_top``
+   * - Clocks
+     - ``clk`` (core, 1.1 GHz, a port), ``clk_reg`` (register clock,
+       550 MHz, generated inside ``me_top``)
+   * - Modes
+     - ``func``, ``shift`` (scan shift, ``clk`` at 100 MHz)
+   * - Resets
+     - ``rst_n`` (core domain), ``axil_aresetn`` (register domain), both
+       active low
+   * - Top port prefixes
+     - ``ref_``, ``cur_``, ``rc_``, ``md_``, ``axil_``, ``scan_``, and
+       ``reg_phase``
+   * - Partition port prefixes
+     - ``fwd_``, ``res_``, ``scan_``, and ``clk``, ``rst_n``
+   * - Sizing parameter
+     - ``CANDIDATE_COLUMNS`` (written C below) in package ``me_pkg``,
+       read by the RTL and the testbenches and never overridden
+
+Search
+======
+
+Picture and window geometry
+---------------------------
+
+Pixels are 8-bit luma. CTU column n covers picture x from 64n to 64n + 63,
+and band b covers picture y from 64b to 64b + 63. Partition p codes the
+bands b = p, p + 8, p + 16 and so on. A column is 16 pixels wide, and
+picture column X covers picture x from 16X to 16X + 15. Positions outside
+the picture hold the nearest edge pixel. The fetch unit supplies them so
+padded, and the partition never clamps a pixel coordinate.
+
+The reference window of CTU (n, b) is 256 pixels wide and 128 rows high:
+
+- window x (0 to 255) is picture x = 64n - 96 + x
+- window row w (0 to 127) is picture y = 64b - 32 + w
+
+The CTU itself lies at window x 96 to 159 and rows 32 to 95. This covers
+the coarse range, the ±8 refinement around it, and nothing more. Window
+column L (0 to 15) holds picture column X = 4n - 6 + L, which can lie
+outside the picture. Its physical column is P = X mod 16 (true modulo).
+The window slides right by 64 pixels per CTU. Window columns 0 to 3 of CTU
+n retire, and window columns 12 to 15 of CTU n + 1 are written into the
+same physical columns, because X + 16 has the same P.
+
+A quarter pixel is the rounded mean of a 4x4 pixel group,
+``(sum + 8) >> 4``. The quarter window is 64 x 32 quarter pixels, of which
+quarter rows 2 to 29 are stored, since the coarse search reads no others.
+The current CTU is a 16x16 block at quarter resolution.
+
+Coarse search
+-------------
+
+Coarse candidates step by four pixels: qdx from -22 to +22 and qdy from -6
+to +6 (585 candidates), with full-pel vector (dx, dy) = (4 qdx, 4 qdy).
+With Qref indexed by quarter window row and column, and Qcur by quarter
+block row and column:
+
+.. code-block:: text
+
+   qSAD(qdx, qdy) = sum over r, c in 0..15 of
+                    | Qref[8 + qdy + r][24 + qdx + c] - Qcur[r][c] |
+
+   coarse cost = 16 * qSAD + rate(dx, dy) + penalty of the 64x64 block at (dx, dy)
+
+A candidate that fails the 64x64 rejection rule is rejected. The coarse
+order is qdy from -6 to +6 (outer) and qdx from -22 to +22 (inner).
+
+The single-port quarter SRAM gives eight quarter pixels a cycle and sets
+the coarse schedule. For each qdy and each block row r, ten reads (the
+eight reference words of quarter row 8 + qdy + r and the two current words
+of row r) fill row registers, and the columns evaluate the 45 horizontal
+offsets from those registers, C at a time, while the next row is read.
+That takes ceil(45 / C) passes, at most ten for any C from 5 up, so the
+coarse search takes 13 x 16 x 10 = 2,080 cycles at every column count.
+
+Predictors
+----------
+
+The predictors are the non-rejected coarse candidates with the three
+lowest coarse costs. A tie goes to the earlier candidate in coarse order.
+With fewer than three non-rejected candidates there are fewer predictors.
+With none, no fine search runs, every block is reported invalid, and the
+CTU is reported with no valid vector.
+
+The fine searches run in ascending order of the predictor dx. Equal dx
+goes to the lower coarse cost first, then to the earlier coarse order.
+This order decides which of two equal costs from different predictors is
+kept.
+
+Fine search and candidate packing
+---------------------------------
+
+For predictor (pdx, pdy) the fine search evaluates the 289 candidates
+dx = pdx - 8 to pdx + 8 and dy = pdy - 8 to pdy + 8 on the whole 64x64
+block, numbered in raster order, i = 17 (dy - pdy + 8) + (dx - pdx + 8).
+Group g holds candidates i = C g to C g + C - 1, and column j holds
+candidate C g + j, so a predictor has ceil(289 / C) groups. Columns past
+candidate 288 in the last group are empty and never valid.
+
+The groups are packed across vertical offsets. A group whose first and
+last candidates lie on different rows of the square spans two offsets, and
+column j is then on the upper offset when (C g mod 17) + j < 17, else on
+the lower offset, with dy one larger. At eight columns, 14 of the 37
+groups of a predictor span two offsets. Without this packing the 17
+offsets would need three passes of eight each, and the fine search alone
+would take 39,168 cycles.
+
+The reference rows are read once for a group: window rows 32 + dy_up + t,
+with dy_up the upper offset and t = 0 to 63 for a one-offset group or
+t = 0 to 64 for a two-offset group. Each row is read as four 16-pixel
+segments, one per cycle, so a group takes 256 or 260 cycles. Upper columns
+use read row t as block row t. Lower columns use read row t as block row
+t - 1 and take the current word from a four-entry delay line, one row late.
+
+For segment s of row t the sequencer forms
+
+.. code-block:: text
+
+   base = 96 + pdx - 8 + (C g mod 17) - 17 + 16 s
+
+which is the window x of the group's first candidate minus 17. It reads
+window columns floor(base / 16) to floor(base / 16) + 3, four consecutive
+columns in four different banks. A column below 0 or above 15 wraps
+physically and carries pixels that no candidate uses. The bank alignment
+shifter rotates the 64 pixels by base mod 16 into a window Wn[0 .. C + 31],
+and column j takes Wn[j + 17 .. j + 32] on the upper offset or
+Wn[j .. j + 15] on the lower offset.
+
+The 16 differences of column j for segment s of block row r belong to two
+8x8 blocks, block column 2s and 2s + 1 of block row r div 8. The adder tree
+therefore gives two 8-pixel sums a cycle, and each column keeps eight 8x8
+accumulators for its current band of eight rows. After each band the 8x8
+sums are merged to 16x16, 32x32 and 64x64 sums.
+
+Blocks and costs
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Block index
+     - Size S
+     - Offset (bx, by) in the CTU
+   * - 0
+     - 64
+     - (0, 0)
+   * - 1 + i, i = 0 to 3
+     - 32
+     - (32 (i mod 2), 32 (i div 2))
+   * - 5 + i, i = 0 to 15
+     - 16
+     - (16 (i mod 4), 16 (i div 4))
+   * - 21 + i, i = 0 to 63
+     - 8
+     - (8 (i mod 8), 8 (i div 8))
+
+The cost of a block at candidate (dx, dy) is
+
+.. code-block:: text
+
+   cost     = SAD + rate(dx, dy) + penalty(dx)
+   rate     = (lambda16 * (se_bits(dx - mvp_x) + se_bits(dy - mvp_y))) >> 4
+   se_bits(v) = 2 * floor(log2(k + 1)) + 1,  k = 2v - 1 for v > 0, k = -2v for v <= 0
+   lambda16 = T[QP mod 6] << (QP div 6),  T = {16, 18, 20, 23, 25, 29}
+
+The predicted vector mvp is the 64x64 result vector of the previous CTU
+that this partition processed, if that CTU had a valid 64x64 result and the
+current CTU is not first in its band. Otherwise, and after a reset, mvp is
+(0, 0).
+
+lambda16 is lambda in sixteenths. The top forms it from the CTU's QP as the
+table-based method forms exponentials (Table-based exponential and
+hyperbolic functions, section II, Preview of hybrid model algorithm). The
+quotient QP div 6 is a shift, and the remainder indexes a six-entry table
+with T[r] = round(16 x 2^(r/6)). A QP above 51 is taken as 51, so lambda16
+is at most 5,888.
+
+The refresh penalty uses the refresh column R and width W of the CTU (in
+columns) and the penalty distance D (in pixels). In window x, with signed
+arithmetic of at least 14 bits, the penalty zone is
+
+.. code-block:: text
+
+   zone_lo = 16 R - D - (64 n - 96)
+   zone_hi = 16 (R + W) + D - (64 n - 96)
+
+and the penalty is the penalty cost if [96 + bx + dx, 96 + bx + dx + S)
+overlaps [zone_lo, zone_hi), else 0.
+
+A candidate is rejected for a block when the block plus the four-pixel
+filter margin, window x 96 + bx + dx - 4 to 96 + bx + dx + S + 3 and
+window rows 32 + by + dy - 4 to 32 + by + dy + S + 3 (inclusive), touches
+any unclean bit of the bitmap copy. Window x maps to copy column
+k = (x + 16) div 16 and window row w to stripe s = (w + 8) div 8, both 0 to
+17. The copy (18 columns by 18 stripes) is loaded at CTU start, copy
+column k from bitmap address clamp(4n - 7 + k, 0, picture width - 1).
+
+The SAD of a 64x64 block is at most 1,044,480, the rate at most 11,776
+(se_bits sums to at most 32 over the search range) and the penalty cost at
+most 65,535, so a cost fits 21 bits.
+
+Best candidate and results
+--------------------------
+
+For each block the best candidate is the first one with a strictly lower
+cost in evaluation order: predictor order, then group, then column. A
+rejected candidate never updates a result. A block result is valid if any
+non-rejected candidate of the block completed. Where predictor squares
+overlap, a candidate evaluated twice cannot change the result. A CTU in
+which no block result is valid is reported with no valid vector.
+
+Early termination
+-----------------
+
+Early termination applies only when it is enabled for the CTU and a best
+64x64 result exists. best64 is the lowest 64x64 cost over all fine groups
+of the CTU that ended before the current group started. It is cleared at
+CTU start.
+
+After band b (b = 0 to 5) of a group has been accumulated in every column,
+the sequencer compares each non-empty column's partial 64x64 SAD (the sum
+of bands 0 to b) with best64. In a two-offset group the lower columns
+finish each band one row later, and the decision waits for them. If every
+partial SAD exceeds best64, the group stops after band b + 1, which is in
+flight. Bands 0 to b + 1 produce their 8x8 results and the 16x16 and
+32x32 results whose bands are all done. The 64x64 result of that group is
+not produced. A decision after band 6 has no effect, since the group ends
+with band 7. A stopped group takes 32 (b + 2) cycles, plus 4 for a
+two-offset group, and the next group starts after it.
+
+A stopped group could not have improved the 64x64 result, because a
+partial SAD never exceeds the final cost. Its smaller blocks in later bands
+are not evaluated, so the results can differ from a search without early
+termination. The rule is exact all the same, and the reference model
+repeats it, because the timing limits given under Partition units and
+pipeline make best64 at each decision independent of pipeline timing.
+
+Memories
+========
+
+Every SRAM has one port and sits behind a wrapper module. A partition
+holds eleven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 40 34
+
+   * - Macro
+     - Count
+     - Contents and address
+     - Word
+   * - ``fakeram_256x128``
+     - 8
+     - Reference window. Bank P mod 8, address (P div 8) x 128 + w, for
+       physical column P and window row w.
+     - 16 pixels of one row, pixel k in bits [8k+7:8k]
+   * - ``fakeram_256x128``
+     - 1
+     - Current CTU. Address row x 4 + s, for row 0 to 63 and segment s
+       (pixels 16s to 16s + 15 of the row).
+     - 16 pixels
+   * - ``fakeram_256x64``
+     - 1
+     - Quarter window in words 0 to 223: quarter row q (2 to 29) at
+       (q - 2) x 8 + (X mod 16) div 2, for the word covering columns X
+       (even) and X + 1. Quarter current block in words 224 to 255: row r,
+       half h (quarter columns 8h to 8h + 7) at 224 + 2r + h.
+     - 8 quarter pixels, pixel k in bits [8k+7:8k]
+   * - ``fakeram7_256x32``
+     - 1
+     - Clean-area bitmap of the band. Address X (picture column, 0 to 239
+       for 4K). Bit s (0 to 17) is the stripe of picture rows
+       64b - 40 + 8s to 64b - 33 + 8s. A 1 is clean (refreshed).
+     - 18 stripe bits, bits 31:18 written 0 and never read
+
+The bitmap covers the window plus the filter margin on every side. A stripe
+outside the picture is written by rate control with the value of the
+nearest stripe inside it, and the partition clamps columns to the picture,
+because the reference is padded by replicating its edge.
+
+During a search the search core owns the read ports of the banks, the
+current CTU and the quarter SRAM. The window loader writes those three only
+while no search runs, so a write never meets a search read. The bitmap is
+read only for its 18-word copy at CTU start and can be written at any
+other time.
+
+Partition units and pipeline
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Unit
+     - Modules
+     - Function
+   * - Forward input and window loader
+     - ``me_fwd_input``, ``me_window_loader``, ``me_quarter_former``
+     - Takes ``fwd_`` words into a two-entry skid buffer, writes the banks,
+       the current CTU, the quarter SRAM and the bitmap, and forms the
+       quarter refill and quarter current block from the incoming words.
+   * - CTU control
+     - ``me_ctu_control``
+     - Holds the CTU command, drives the three requests, and sequences
+       load, bitmap copy, search and results.
+   * - Address sequencer
+     - ``me_search_sequencer``
+     - Walks the coarse and fine candidates, issues SRAM read addresses
+       and applies early termination.
+   * - Bank alignment shifter
+     - ``me_bank_shifter``
+     - Selects four of the eight banks (512 bits), rotates to the first
+       candidate minus 17, and gives each column one of two 16-pixel
+       slices.
+   * - SAD array
+     - ``me_sad_array``, ``me_sad_column``, ``me_block_records``
+     - C columns of 16 absolute differences, a 16-to-4-to-2 adder tree,
+       eight 8x8 accumulators per column, merging to 16x16, 32x32 and
+       64x64, and the delay line for lower-offset columns.
+   * - Cost unit
+     - ``me_cost_unit``
+     - Adds rate and penalty, rejects by the bitmap copy, and takes the
+       minimum over live, non-rejected columns (lowest column on a tie) in
+       pipelined stages.
+   * - Best-candidate tracker
+     - ``me_best_tracker``
+     - Keeps the best vector and cost of each of the 85 blocks and the
+       three coarse predictors.
+   * - Result output
+     - ``me_result_output``
+     - Sends the 44 result beats of a CTU on ``res_``.
+
+The fine-search datapath is a fixed pipeline from the registered bank
+address to the accumulated SAD:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - A
+     - Bank address register
+   * - 1
+     - SRAM
+     - The macro registers the address and reads
+   * - 2
+     - R
+     - Four-of-eight bank select, registered
+   * - 3, 4
+     - S1, S2
+     - Alignment rotate and column slices
+   * - 5
+     - D
+     - Absolute differences
+   * - 6, 7
+     - T1, T2
+     - Adder tree, 16 to 4 and 4 to 2
+   * - 8
+     - C
+     - Accumulate the 8x8 sums
+
+The accumulated SAD is registered eight cycles after the bank address,
+inside the nine that early termination allows. No register may be added
+between A and C. The running-best compare and select in the tracker is a
+one-cycle loop, so the minimum over the columns is taken in pipelined
+stages before it and nothing else sits in the loop.
+
+Three limits keep early termination exact. The 64x64 record of a group
+leaves the SAD array within 12 cycles of the group's last accumulation.
+The tracker makes best64 reflect a 64x64 record within 12 cycles of it.
+The sequencer takes no decision for a group earlier than 36 cycles after
+that group started. best64 at each decision then covers exactly the groups
+that ended before the current group started.
+
+A partition handles each CTU in this order:
+
+#. ``fwd_cmd_request`` and ``fwd_cur_request`` rise (after reset, or when
+   the previous fine search has issued its last bank read).
+#. The CTU command arrives, after any bitmap writes of its transfer.
+#. ``fwd_ref_request`` rises. It asks for a refill (512 words), or the
+   whole window (2,048 words) when the command is first in band.
+#. Current and reference words arrive in any interleaving.
+#. Once all 256 current words and all reference words are written, the
+   bitmap copy is loaded (18 reads) and the coarse search runs.
+#. The tracker gives the predictors and the fine searches run. A fine
+   search starts only once the previous CTU's results have all been sent.
+#. When the last fine bank read is issued, the first step repeats for the
+   next CTU while this CTU's results drain and are sent.
+
+Top units
+=========
+
+The top's interface logic sits in a strip at the west end of the die: the
+stream entry, the rate-control decoder, lambda, the AXI4-Lite register
+file, the status counters, the result merger, the clock divider and the
+reset synchronizers.
+
+One 128-bit forward bus runs east along the spine through registered
+valid/ready slices, one per spine column (about one every 200 µm) after an
+entry register. Each slice taps the two partitions of its column, and only
+the tagged partition sees ``valid``. The bus carries reference words (each
+256-bit ``ref_`` beat becomes two, low half first and back to back),
+current words, CTU commands and bitmap words, each with a 2-bit kind and a
+3-bit partition tag. When several are waiting, current words go first,
+then reference words, then rate-control words.
+
+The rate-control decoder takes the three message types of the 32-bit link
+(CTU command, refresh update, bitmap write). It holds one refresh column
+and width per partition and puts them into that partition's next CTU
+command, because two 4K60 streams use about 97% of the capacity and
+partitions can then be coding different pictures at once. It completes each
+CTU command with lambda and the configuration from the shadow registers,
+which take the register-domain configuration at each CTU command.
+
+Results return west on one 128-bit chain with a slice at each spine
+column. The chain moves one whole CTU (44 beats) at a time. Each slice
+arbitrates round-robin per CTU between its two partitions and the stream
+from the east, and carries the 3-bit partition number with the beats. The
+merger at the west end puts the results on ``md_`` and writes the
+partition number into the header beat. The request bits of every partition
+are registered along the spine toward ``ref_request``, ``cur_request`` and
+``rc_request``.
+
+The AXI4-Lite register file runs on ``clk_reg``. It holds the
+configuration (enable, early-termination enable, penalty distance and
+cost, picture width) and reads the status counters, which live in the core
+domain. The register map and the port behaviour are given in the
+Ruapehu-ME interface manual.
+
+Cycle budget
+============
+
+The worst case of a CTU at eight columns has three disjoint predictors
+and no early termination:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycles
+   * - Current CTU load, 256 forward-bus words after the previous search
+     - 256
+   * - Refill, 512 forward-bus words after the CTU command
+     - 512
+   * - Bitmap copy
+     - 18
+   * - Coarse search, 13 offsets x 16 rows x 10 reads
+     - 2,080
+   * - Fine search, 3 x (23 x 256 + 14 x 260)
+     - 28,584
+   * - Stage changes, pipeline fill and drain (estimate)
+     - about 200
+   * - Total, against 35,000
+     - about 31,650
+
+The refill is requested only after the CTU command, and the command only
+after the last fine-search bank read of the previous CTU. A refill
+therefore never overlaps a search, and its 512 cycles are always counted.
+The first CTU of a band loads the whole window (2,048 words) instead of
+the refill and takes about 33,200 cycles.
+
+The budget assumes that the fetch unit and rate control answer each
+request at once. The forward bus is shared, but each partition uses about
+770 of its words per CTU, under a fifth of the bus for all eight together
+(estimate), and the wait for other partitions' words is counted in the
+top's throughput. Eight partitions at 31,650 cycles carry about 278,000
+CTUs per second against the 251,000 required (8 x 1.1 GHz / 35,000).
+
+The cycle limit scales with the column count. The load, copy and coarse
+search do not shrink with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 18 20 18
+
+   * - C
+     - Groups (two-offset)
+     - CTU cycles
+     - First in band
+     - Limit, 35,000 x 8 / C
+     - First in band scaled to 8
+   * - 6
+     - 49 (14)
+     - 40,866
+     - 42,402
+     - 46,667
+     - 31,802
+   * - 8
+     - 37 (14)
+     - 31,650
+     - 33,186
+     - 35,000
+     - 33,186
+   * - 10
+     - 29 (15)
+     - 25,518
+     - 27,054
+     - 28,000
+     - 33,818
+   * - 11
+     - 27 (15)
+     - 23,982
+     - 25,518
+     - 25,455
+     - 35,087
+   * - 12
+     - 25 (15)
+     - 22,446
+     - 23,982
+     - 23,333
+     - 35,973
+
+At 11 and 12 columns the first CTU of a band exceeds the scaled limit,
+by about 90 and 970 cycles once scaled to eight columns. The first synthesis
+therefore sets ``CANDIDATE_COLUMNS`` within 6 to 10, at the count whose
+cell count comes nearest 26,000 per partition.
+
+Clocks
+======
+
+``clk`` is the core clock, 909 ps (1.1 GHz), a port. ``clk_reg`` is
+``clk`` through an integrated clock gate (``ICGx2``, inside the clock-gate
+wrapper) whose enable flop toggles every core cycle. It is a pulse every
+other core cycle, synchronous and in phase with ``clk``, defined on the
+gate output as a generated clock with ``-edges {1 2 5}`` (period 1,818 ps).
+Paths between the two are ordinary synchronous paths. No asynchronous
+crossing exists besides the two reset inputs.
+
+A flop copy of the divider enable leaves the block on ``reg_phase``, high
+in each core cycle that begins at a ``clk_reg`` edge. The AXI4-Lite
+master runs on ``clk`` and uses it to act only on the core edges that are
+register-clock edges, as the interface manual describes.
+
+While both resets are asserted, the divider holds its gate open, so
+``clk_reg`` equals ``clk`` and every register-domain flop takes its
+synchronous reset at power-up. In shift mode ``scan_en`` drives the gate's
+test enable, so the register domain shifts on every ``clk`` pulse.
+
+Resets
+======
+
+Each reset input goes only into two-flop synchronizers of plain flops
+without reset pins. The synchronizer outputs drive every synchronous reset
+and the divider hold, for assertion as well as release, so a reset
+asserts two (at most three) cycles after its input falls and releases two
+(at most three) cycles after it rises. No flop in the block has an
+asynchronous reset pin. No ASAP7 scan flop has one, and the only flop
+that has (``DFFASRHQNx1``) comes in x1 alone and is banned by the kit
+update. Control flops have synchronous active-low resets, and datapath
+flops may have none.
+
+``rst_n`` has a synchronizer on ``clk``, whose output is the core reset.
+It is registered along the spine to the partitions, whose ``rst_n`` is
+synchronous and registered again at the pin. ``axil_aresetn`` has a
+synchronizer on ``clk`` for the divider hold and one on ``clk_reg`` for the
+register domain. The divider is held while both synchronized resets are
+asserted. The first stage of the ``clk_reg`` synchronizer takes
+``axil_aresetn`` forced low by the divider hold, so the register domain
+stays in reset while the hold lasts and leaves it two ``clk_reg`` edges
+after division starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Resets
+     - Leaves unchanged
+   * - ``rst_n`` alone
+     - Partitions, stream entry, forward bus and result chain, rate-control
+       decoder with its held refresh columns, merger, status counters.
+       Readys, requests and ``md_valid`` are low.
+     - Configuration registers, the AXI4-Lite port and ``clk_reg``, which
+       keeps dividing. SRAM contents are not cleared.
+   * - ``axil_aresetn`` alone
+     - Configuration registers to their reset values, AXI4-Lite
+       handshakes. The core takes the reset configuration at its next CTU
+       command. Because enable resets to 0, ``rc_ready`` stays low until
+       software sets enable again.
+     - The core domain, which finishes its CTUs, streams and results
+       without a break. Status counters. ``clk_reg`` keeps dividing.
+   * - Both
+     - Everything above. ``clk_reg`` runs at the ``clk`` rate while both
+       synchronized resets are asserted.
+     - SRAM contents
+
+``clk`` must run throughout a reset. Minimum lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Reset
+     - ``clk`` cycles
+     - ``clk_reg`` cycles
+     - Covers
+   * - ``rst_n`` at ``me_top``
+     - 8
+     - 4
+     - Synchronizer and divider hold (below)
+   * - ``axil_aresetn`` at ``me_top``
+     - 8
+     - 4
+     - Register-domain synchronizer
+   * - Both together (power-up)
+     - 8
+     - 8 (hold runs ``clk_reg`` at ``clk``)
+     - Hold, then register-domain synchronizer
+   * - ``rst_n`` at ``me_part`` (synchronous)
+     - 7
+     - not used
+     - What the top delivers from 8 cycles at its pin
+
+The lengths are set by the power-up case. Both inputs fall together with
+the divider enable undefined. After at most three ``clk`` edges both
+``clk`` synchronizers are low and the divider is held. From the next edge
+``clk_reg`` pulses on every ``clk`` edge. Two ``clk_reg`` edges carry the
+reset through the register-domain synchronizer, and a third resets the
+register flops, seven edges in all. Eight cycles leave one in hand.
+
+A register reset alone has a dividing ``clk_reg``. Of its four
+``clk_reg`` cycles, one may be lost to sampling, two pass the synchronizer
+and one resets the register flops. A core reset alone asserts at the
+synchronizer output within three cycles. The registered copies that carry
+it to the partitions delay it but do not shorten it, so every core flop
+sees the reset for as many cycles as the input, less at most one lost to
+sampling. Every control flop clears in one cycle of reset, and the stream
+and result handshakes hold no state beyond their registers and two-entry
+skid buffers, so the seven cycles that reach each partition clear them
+with margin.
+
+Modes and timing
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Clocks and settings
+   * - ``func``
+     - ``clk`` 909 ps, ``clk_reg`` 1,818 ps generated, ``scan_en`` 0
+   * - ``shift``
+     - ``clk`` 10 ns (100 MHz), ``scan_en`` 1, ``clk_reg`` follows ``clk``
+       through the test enable and is not defined as a clock
+
+Timing is closed at ASAP7 SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with
+extracted parasitics, in both modes. Uncertainty is 30 ps for setup and
+8 ps for hold at both corners. OCV is 5% early and late on cells and nets
+and 10% on the fakeram macros, which have only a typical view.
+
+Port budgets count from the mean clock arrival at the block's registers,
+and from that of ``clk_reg`` for the AXI4-Lite port. Minimum external
+delays are zero. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded
+with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Ports (``func``)
+     - Budget outside
+     - Reason
+   * - ``ref_``, ``cur_``
+     - 320 ps in and out
+     - The fetch unit abuts
+   * - ``rc_``
+     - 450 ps
+     - Rate control
+   * - ``md_``
+     - 410 ps
+     - Mode decision
+   * - ``axil_``
+     - 910 ps against ``clk_reg``
+     - Register port
+   * - ``reg_phase``
+     - 410 ps out
+     - Register clock phase for the AXI4-Lite master
+   * - ``me_part`` ``fwd_``, ``res_``, ``rst_n``
+     - 364 ps (40% of the period)
+     - Spine timing, derived under Floorplan
+   * - Every port in ``shift``
+     - 3 ns (30% of 10 ns)
+     - Scan shift
+
+The two reset inputs are bounded by a maximum delay of one core period and
+are not timed for hold, since they enter only synchronizers.
+
+Floorplan
+=========
+
+Partition
+---------
+
+A partition is about 182 x 123 µm. Its ten macro columns stand along the
+edge away from the spine: eight window banks, the current CTU, and the
+quarter window over the bitmap, each column 84 µm high. They form five
+face-to-face pairs. The fakeram signal pins are all on one long edge on
+M4, so one macro of each pair is mirrored and the pair shares one pin
+channel of about 3 µm, and the backs of neighbouring pairs abut. The
+read-data pins are at the low end of each macro edge, facing a logic strip
+of about 39 µm between the macros and the spine-facing edge. The loader,
+shifter, SAD array, cost unit and tracker sit in the strip with the
+shifter at its centre.
+
+Pins leave the macros on M4 and run over their own macro on M5 and M6,
+which the fakeram leaves free. All partition ports are on the
+spine-facing edge. The partition routes signals on M1 to M6.
+
+Top
+---
+
+The die is about 780 x 260 µm (3:1), with two rows of four partitions on a
+horizontal spine. Spine column k (0 to 3, west to east) holds partition
+2k in the upper row and partition 2k + 1 in the lower row, which is
+mirrored about the x axis so that every partition's pin edge faces the spine. A
+west strip of about 20 µm holds the interface logic and its pins. The
+fetch stream pins sit on the south edge at the west end, the result pins
+on the north edge at the west end, and the AXI4-Lite, rate-control,
+``reg_phase``, clock, reset and scan pins on the west edge. The spine and
+every channel between partitions are 10 µm wide. The top routes signals on
+M1 to M7, and wires cross the partitions only on M7.
+
+Derivation of sizes
+-------------------
+
+Macro columns and width
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``fakeram_256x128`` is 16.72 x 84 µm. The
+``fakeram_256x64`` (16.72 x 42 µm) over the ``fakeram7_256x32``
+(8.36 x 42 µm) makes a column of the same height. Five pairs of two
+columns and a 3 µm pin channel give a width of 5 x (2 x 16.72 + 3) =
+182.2 µm. The macros cover 13,694 µm².
+
+Pin channel
+~~~~~~~~~~~
+
+Each macro edge carries 267 signal pins. No signal runs
+along the channel, because every pin steps up from M4 to M5 and M6 next to
+its own macro edge and then runs over that macro toward the strip.
+Over a 16.72 µm macro, M5 gives about 348 tracks (0.048 µm pitch), less
+those under the power straps, for its 267 pins. The channel only needs room for the escapes and vias of the two
+facing edges, about 1.5 µm each.
+
+Outline and strip
+~~~~~~~~~~~~~~~~~
+
+Standard-cell area after scan insertion and
+placement must stay at most 56% of the area not covered by macros in both
+releases. The kit update swaps every x1 flop and latch for its x2 version,
+one site (0.0146 µm²) larger. With 6,400 to 10,000 flops per partition
+(estimate) the ECO adds 93 to 146 µm². The first synthesis's cell area is
+not known yet. The plan takes about 4,740 µm² for about 26,000 cells
+before the ECO (estimate), so at most 4,880 µm² after it.
+
+.. code-block:: text
+
+   area outside macros  >= 4,880 / 0.56           = 8,714 µm2
+   partition area       >= 8,714 + 13,694         = 22,408 µm2
+   height               =  22,408 / 182.2         = 123.0 µm
+   logic strip          =  123.0 - 84             = 39 µm
+
+The area outside macros is then 8,717 µm². The first release may use up to
+4,735 µm² (54.3%) at the high flop count and up to 4,788 µm² (54.9%) at the
+low one, about 55%. The strip (7,106 µm²) holds almost all the cells,
+because the pin channels (1,260 µm²) and the space beside the bitmap
+(351 µm²) take few, so cells sit at about 69% locally. The outline is
+redrawn from the first synthesis, with the same rule.
+
+Die
+~~~
+
+Four partition columns and three 10 µm channels span
+4 x 182.2 + 3 x 10 = 758.8 µm, and the west strip brings this to about
+780 µm. Two rows and the 10 µm spine give 2 x 123 + 10 = 256 µm, and margins at
+the north and south edges bring the height to about 260 µm, which makes
+the die 3:1. The partitions are
+about 1.5:1 because a 3:1 die of two rows of four needs that shape once
+the spine is a channel of at most 10 µm.
+
+Spine and channels
+~~~~~~~~~~~~~~~~~~
+
+The spine carries the forward bus, the result
+chain, the request bits, the core reset, ``scan_en`` and the scan chains.
+Each chain runs from the west strip through all eight partitions and back,
+so it crosses every cut twice. In 10 µm the horizontal layers give
+277 tracks on M2 (0.036 µm pitch), 208 on M4 (0.048 µm) and 156 on M6
+(0.064 µm), about 640 in all. A spine of 5 µm would give about 320 and be
+full, so the spine takes the whole 10 µm that channels are allowed. The
+vertical channels are also 10 µm. They hold the spine slices and the
+repeaters of the taps at each column boundary.
+
+The demand below is the plan estimate, counted from the port lists. The
+top's global route replaces it.
+
+.. list-table:: Spine routing demand per cut (plan estimate, to be replaced by the top's global route)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Signals
+     - Strip to column 0
+     - Column 0 to 1
+     - Column 1 to 2
+     - Column 2 to 3
+   * - Forward bus: data, kind, tag, valid, ready
+     - 135
+     - 135
+     - 135
+     - 135
+   * - Result chain: data, last, partition, valid, ready
+     - 134
+     - 134
+     - 134
+     - 134
+   * - Request bits, three per partition east of the cut
+     - 24
+     - 18
+     - 12
+     - 6
+   * - Core reset, ``scan_en``
+     - 2
+     - 2
+     - 2
+     - 2
+   * - Scan chains, out and back
+     - 16
+     - 16
+     - 16
+     - 16
+   * - Total signal tracks
+     - 311
+     - 305
+     - 299
+     - 293
+   * - Horizontal tracks in 10 µm (M2, M4, M6)
+     - 641
+     - 641
+     - 641
+     - 641
+   * - Use
+     - 49%
+     - 48%
+     - 47%
+     - 46%
+
+The two buses alone need about 270 tracks at every cut.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition registers every input and
+output at its pins, so its own side of each port path is one short wire to
+a flop. The top's side is longer: the spine slice of the column drives up
+to about 100 µm to the farthest pin of either partition, and its next
+slice is about 192 µm away. The partition therefore budgets 40% of the
+period outside, 364 ps, and keeps 545 ps (515 ps after setup uncertainty)
+for the pin-to-flop path. Of the 364 ps, the slice flop's clock-to-output
+takes about 60 ps at SS (estimate), which leaves the top's last spine slice
+about 300 ps to reach the partition's pin register. The same holds for
+``res_`` outputs into the chain slices. Skew between a partition's clock
+tree and the top's is not covered by the budget and is checked by flat
+timing of the whole hierarchy.
+
+Power grid and IR drop
+======================
+
+The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
+cross the fakeram's M4 supply stripes, and the M6 straps are the
+partition's supply pins. The top grid adds M8 and M9 straps over the whole
+die, with via stacks through M7 to the partitions' M6 straps, and is fed
+at bump sites on M9, each rail every 80 µm.
+
+Static IR drop is limited to 3% per rail. A partition is fed through the
+top grid, so the two drops add, and the limit is shared as 1.0% inside a
+partition (7 mV at the typical 0.7 V) and 2.0% in the top grid (14 mV).
+The top grid gets the larger share because it carries the current of all
+eight partitions and its own cells from bumps 80 µm apart, while inside a
+partition the current comes down from the M6 straps over short M5 and
+rail segments.
+
+The analysis adds these figures to the cell power from the workload
+activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Macro
+     - mW each
+     - Per partition
+     - mW per partition
+     - mW for the die
+   * - ``fakeram_256x128``
+     - 6
+     - 9
+     - 54
+     - 432
+   * - ``fakeram_256x64``
+     - 4
+     - 1
+     - 4
+     - 32
+   * - ``fakeram7_256x32``
+     - 2
+     - 1
+     - 2
+     - 16
+   * - Total
+     -
+     - 11
+     - 60
+     - 480
+
+The macros alone draw about 86 mA per partition and 690 mA for the die at
+0.7 V. The cell power is not known until the workload's activity is
+available.
+
+SLVT cells are at most 35% of the cells at each level.
+
+Scan
+====
+
+All flops except the reset synchronizers are scan flops (``SDFH``, which
+chain through QN). A partition has eight chains, stitched by placement.
+Top chain n runs through the top's own flops, then through chain n of
+``u_part0`` to ``u_part7`` in turn, with a lockup latch (x2, since x1
+latches are banned) at each partition boundary, and ends at
+``scan_out[n]``. Clock gates take ``scan_en`` on their test enable. A
+partition chain holds about 800 to 1,250 flops and a top chain about 7,000
+to 10,500 (estimate), so a full load takes at most about 105 µs at
+100 MHz. A scan shift simulation flushes every chain at both levels.
+
+Kit update
+==========
+
+The kit update lands after the first signed-off database. A build-time
+script makes a copy of the platform with two changes:
+
+- every x1 flop, latch and clock gate in all Vts is removed
+  (``DFF*x1``, ``SDF*x1``, ``DHLx1``, ``DLLx1``, ``ICGx1``,
+  ``DFFASRHQNx1``), and so is every SLVT cell whose Liberty function is an
+  inverted AND-OR or OR-AND of three or more inputs, selected by function
+  (the AOI and OAI cells, ``A2O1A1I``, ``A2O1A1O1I``, ``O2A1O1I``,
+  ``MAJI``)
+- M1 to M4 capacitance per unit length is 10% higher, in the placement and
+  routing RC and in the extraction rules
+
+The ECO on each frozen routed database swaps each banned cell for an
+allowed equivalent, legalizes with every other cell locked, reroutes the
+touched nets and repairs timing. Macros, outlines and pins stay where they
+are, and at least 90% of the unreplaced standard cells keep their
+locations. The post-ECO design signs off against the original limits, in
+its own configuration with a frozen table. The partition outline is sized
+for the ECO's growth, as derived above.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Cells (estimate)
+     - SRAMs
+   * - ``me_part``
+     - about 26,000, of which 6,400 to 10,000 flops
+     - 11
+   * - ``me_top`` own logic
+     - about 16,000
+     - 0
+   * - Whole block
+     - about 224,000
+     - 88
+
+Most of a partition is the shifter, the SAD array with its accumulators,
+and the tracker's 85-entry best table.
+
+Verification
+============
+
+A bit-exact reference model implements the rules of this specification.
+The testbenches are written from this specification and the interface
+manual by an engineer other than the author of the RTL. The partition bench checks every
+result beat against the model and prints ``FIGURE ctu_cycles`` (the
+longest CTU of its workload) and ``FIGURE candidate_columns``. The top
+bench runs all eight partitions on a sustained wavefront workload and
+prints ``FIGURE ctus_per_second`` and ``FIGURE candidate_columns``. Both
+run in Verilator and in the four-state simulator.
+
+The project's own scripts cover the scan shift flush, the four-state reset
+check, flat timing of the whole hierarchy, utilization, channel widths,
+Vt mix, pin sides and the ECO location rule. The runs that cover each
+review finding are listed in the design review record.
