@@ -1,0 +1,224 @@
+========================
+Ruapehu-ME design review
+========================
+
+The plan was reviewed before design work by readers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and reported each fault with its failing case. Findings
+1 to 13 come from that review. Findings 14 to 18 were found by a second
+reading of the plan. The plan was fixed for every finding, and no
+requirement was eased.
+
+Bench runs are named by their test argument (``test=...``) on the
+partition bench or the top bench. A layout run or check marked planned
+has not been made yet. Results are kept in the run table in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Shifter for groups spanning two vertical offsets
+     - Group 2 of a predictor holds (dy -8, dx +8) and then (dy -7, dx -8
+       to -2). Rotating to the first candidate gives column 1 the pixels of
+       dx +9 instead of dx -8. 14 of 37 groups and 56 of 289 candidates per
+       predictor are wrong.
+     - Serious
+     - Rotate to the first candidate minus 17 over a 40-pixel window, and
+       let each column choose offset j + 17 (upper) or j (lower).
+     - Partition ``test=group_shapes``, ``test=workload``
+   * - 2
+     - Register clock phase not visible at the boundary
+     - The divider phase is set at reset release, so an outside 550 MHz
+       master is in the wrong phase after about half of all power-ups. An
+       input launched 909 ps late with 910 ps outside arrives at 1,819 ps,
+       after the 1,818 ps capture edge. A master sampling at core edges
+       counts one ``axil_awready`` as two handshakes.
+     - Serious
+     - ``reg_phase`` output, registered on ``clk``, budgeted 410 ps. The
+       master runs on ``clk`` and acts only at ``clk_reg`` edges.
+     - Top ``test=axil``, ``test=reset_phase``. Sign-off timing of the
+       ``reg_phase`` and ``axil_`` ports (planned).
+   * - 3
+     - One refresh column for all partitions
+     - Two 4K60 streams use 97% of the capacity, so partitions code two
+       pictures at once. An update for the second picture moves the penalty
+       zone of partitions still on the first (column 1,280 becomes 2,560).
+     - Serious
+     - The refresh update names its partition and is taken at that
+       partition's next CTU command.
+     - Top ``test=workload`` (two pictures with different refresh
+       columns), partition ``test=refresh_penalty``
+   * - 4
+     - Bitmap misses the filter margin at the vertical limits
+     - At dy = +32 the block and margin cover window rows 60 to 131, and at
+       dy = -32 rows -4 to 67, but 32 four-row stripes cover rows 0 to 127.
+       68 of 289 candidates of a predictor at dy = ±24 cannot be decided.
+     - Serious
+     - Eight-row stripes over picture rows 64b - 40 to 64b + 103 (18 bits).
+       Positions outside the picture take the nearest column or stripe
+       inside it.
+     - Partition ``test=edges``
+   * - 5
+     - Adder tree joins two 8x8 blocks
+     - A column's 16 differences belong to two 8x8 blocks, so a 16-to-1
+       tree gives only 16x8 sums, and 64 of the 85 results cannot be
+       formed.
+     - Serious
+     - Tree 16 to 4 to 2, two 8-pixel sums a cycle, eight 8x8 accumulators
+       per column per band.
+     - Partition ``test=workload`` (all 85 results of every CTU against
+       the model)
+   * - 6
+     - The only asynchronous-reset flop is banned
+     - ``DFFASRHQNx1`` exists only at x1, so synchronizers built from it
+       cannot be swapped, and the post-ECO design keeps banned cells.
+     - Serious
+     - Synchronizers of plain flops and no flop with a reset pin anywhere.
+       Assertion is synchronized too (finding 15).
+     - Post-ECO banned-cell count on both levels (planned). Top
+       ``test=reset_core``, ``test=reset_both``.
+   * - 7
+     - Register clock while both resets are asserted
+     - With the gate held closed, the register flops, which all have
+       synchronous resets, get no edge and stay unknown through the
+       power-up reset. Held open and released on the same edge, the first
+       register cycle lasts 909 ps but is timed at 1,818 ps.
+     - Serious
+     - Hold the gate open while both resets are asserted, reset every
+       register flop, and feed the hold into the register-domain
+       synchronizer, which releases two ``clk_reg`` edges after division
+       starts.
+     - Top ``test=reset_both``, ``test=reset_phase``. Four-state reset
+       simulation of the top (planned).
+   * - 8
+     - Ban list by name misses cells
+     - ``A2O1A1O1Ixp25_ASAP7_75t_SL``, an inverted AND-OR of five inputs,
+       escapes the pattern ``A2O1A1I*``, and ``MAJIxp5`` is undecided.
+     - Minor
+     - Select the banned SLVT cells by Liberty function (inverted AND-OR
+       or OR-AND of three or more inputs).
+     - Post-ECO banned-cell count, selected by function (planned)
+   * - 9
+     - Spine wider than a channel, and its routing
+     - 4 x 197 + 30 = 818 µm wide and 270 µm high leaves a 42 µm spine,
+       over the 10 µm limit. With a 10 µm spine, two separate streams and
+       the results need more than the roughly 400 usable tracks.
+     - Serious
+     - Spine at most 10 µm, partitions about 1.5:1 (182 x 123 µm), one
+       forward bus and one result chain, interface logic in a west strip,
+       routing demand per spine cut.
+     - Channel-width check of the top floorplan in ``scripts/`` (planned).
+       Global route of the top without overflow in the spine (planned).
+   * - 10
+     - Logic strip far denser than 56%
+     - Ten macro columns with side channels leave a 30 µm strip, where the
+       cells sit at 83% (89% with halos) while the partition reads 56%.
+     - Serious
+     - Face-to-face macro pairs sharing a 3 µm pin channel, pins run over
+       their own macro on M5 and M6, a 39 µm strip at about 69%.
+     - Partition placement density map and global route without overflow,
+       recorded in ``runs/`` (planned)
+   * - 11
+     - Kit-update ECO raises utilization in a frozen outline
+     - Each x1 sequential cell grows by one site. 6,400 to 10,000 flops add
+       94 to 146 µm² and take a 56% partition to 57.1 to 57.7%.
+     - Serious
+     - Size the outline from the cell area after the ECO, so both releases
+       are at most 56% (about 55% before it).
+     - Utilization check on both releases (planned)
+   * - 12
+     - Address-to-SAD latency counted short
+     - The fakeram registers its own address, so the accumulated SAD lands
+       eight cycles after the address register, not seven.
+     - Minor
+     - The stage table shows the SRAM cycle. Eight of the nine cycles are
+       used, and no register may be added.
+     - Partition ``test=early_termination``
+   * - 13
+     - Head-of-line blocking on the shared streams
+     - A partition whose retiring columns are still being read can stall a
+       refill for up to a whole fine search, and every other partition's
+       beats wait behind it.
+     - Serious
+     - ``ref_request[7:0]`` and ``cur_request[7:0]`` outputs. The fetch
+       unit sends a partition's beats only when it has asked for them.
+     - Top ``test=held_partition``, ``test=backpressure``
+   * - 14
+     - Bitmap words and CTU commands have no request. Found by a second
+       reading of the plan.
+     - An early command or bitmap word can corrupt a running search, or
+       wait at a busy partition and hang the forward bus.
+     - Serious
+     - Fixed in the plan. A rate-control request per partition
+       (``rc_request`` at the top, ``fwd_cmd_request`` at the partition),
+       raised when the previous CTU's search has ended.
+     - Partition ``test=writes_during_search``, top
+       ``test=bitmap_during_search``
+   * - 15
+     - Asynchronous assertion into synchronous-reset flops. Found by a
+       second reading of the plan.
+     - A reset asserted through a gate reaches synchronous-reset flops at
+       any point in the cycle. Paths from them into the domain that keeps
+       running, and the divider hold, can capture a partial or metastable
+       value.
+     - Serious
+     - Fixed in the plan. Every synchronous reset and the divider hold are
+       driven only from synchronizer outputs, for assertion and release.
+       The minimum reset lengths cover the synchronizers.
+     - Partition ``test=reset``. Top ``test=reset_core``,
+       ``test=reset_register``, ``test=reset_both``, ``test=reset_phase``.
+   * - 16
+     - Request bits have no defined end. Found by a second reading of the
+       plan.
+     - A sender that sees a request bit still high after a transfer can
+       take it as a second request and send the same refill twice.
+     - Serious
+     - Fixed in the plan. Each rising edge asks for exactly one transfer,
+       the partition lowers the bit at the first word, and the sender acts
+       on rising edges only.
+     - Partition ``test=backpressure``, top ``test=backpressure``
+   * - 17
+     - Refill overlapped with the search. Found by a second reading of the
+       plan.
+     - A bank is read in every fine-search cycle, so an overlapped refill
+       waits for write slots and can block the shared bus for thousands of
+       cycles.
+     - Serious
+     - Fixed in the plan. ``ref_request`` rises only after the CTU command,
+       which comes after the last fine-search bank read. The refill never
+       overlaps a search, and its 512 cycles are always counted (about
+       31,650 cycles at eight columns).
+     - Partition ``test=workload`` (``FIGURE ctu_cycles``), top
+       ``test=held_partition``
+   * - 18
+     - Refill size at the end of a row. Found by a second reading of the
+       plan.
+     - At the end of a CTU row the partition asks for a quarter refill
+       while the fetch unit owes a whole window for the next band.
+     - Serious
+     - Fixed in the plan. The reference request rises only after the next
+       CTU command, whose first-in-band flag tells the partition and the
+       fetch unit whether 512 or 2,048 words follow.
+     - Partition ``test=edges``, top ``test=workload``
+
+The review also checked these and found them sound: the window and
+quarter-window geometry and memory maps, the cycle budget at 6, 8 and 12
+columns as the plan then stood, the 4K rate, the ``clk_reg`` definition, the lambda method, the
+shadow configuration, SRAM timing at SS with derates, the port and
+partition-boundary budgets, the one-cycle compare loop, cell and SRAM
+totals, and scan chain lengths. Static IR drop and skew between the
+partitions and the top were not worked through. They are covered by the
+sign-off IR analysis at each level and by flat timing of the whole
+hierarchy, neither of which has been run yet.
+
+The fix of finding 17 counts the whole refill in every CTU. The first CTU
+of a band then exceeds the limit scaled to the column count at 11 and 12
+columns, so the column count is chosen within 6 to 10 (Ruapehu-ME
+specification, section Cycle budget).
