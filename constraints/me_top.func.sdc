@@ -6,7 +6,7 @@ create_clock -name clk -period 909 [get_ports clk]
 # register clock
 # clk_reg is every other clk pulse, cut out by the divider's clock gate; it is defined on the
 # gate's output pin because a generated clock on a divider register stops the tree builder
-set divider_gate u_clock_divider.u_gate.u_cell
+set divider_gate u_clock_divider.u_clock_gate.u_cell
 create_generated_clock -name clk_reg -source [get_ports clk] -edges {1 2 5} [get_pins $divider_gate/GCLK]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk clk_reg}]
