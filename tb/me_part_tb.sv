@@ -16,6 +16,7 @@ module me_part_tb;
   localparam int RESULTS_BEFORE_STALL = 20;
   localparam int DRAIN_CYCLES = 200;
   localparam int MAX_REPORTS = 40;
+  localparam int REQUEST_FALL_CYCLES = 8;
 
   // the longest stretch without a transfer is one fine search
   localparam int QUIET_CYCLES = 40000 * 8 / CANDIDATE_COLUMNS;
@@ -124,9 +125,13 @@ module me_part_tb;
   bit previous_cmd_request;
   bit previous_cur_request;
   bit previous_ref_request;
+  int command_fall_due;
+  int current_fall_due;
+  int reference_fall_due;
 
   int result_ctu;
   int result_beat;
+  int beats_checked;
   int first_command_cycle;
   int last_beat_cycle [MAX_CTUS];
   int finished_cycle;
@@ -145,13 +150,14 @@ module me_part_tb;
   always #(period_ns / 2.0) clk = ~clk;
   // verilator lint_on ZERODLY
 
-  task automatic report(input string message);
+  function automatic void report(input string message);
     error_count++;
     if (error_count <= MAX_REPORTS)
       $error("%s", message);
-  endtask
+  endfunction
 
   task automatic stop_bench();
+    $display("%0d result beats checked in %0d cycles", beats_checked, cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -321,6 +327,8 @@ module me_part_tb;
         if (command_words[command_offset[command_ctu] + command_sent][129:128] == KIND_COMMAND
             && first_command_cycle < 0)
           first_command_cycle = cycle;
+        if (command_sent == 0 && !command_ahead)
+          command_fall_due = cycle + REQUEST_FALL_CYCLES;
         command_sent++;
         if (command_sent == command_count[command_ctu]) begin
           command_active = 1'b0;
@@ -328,6 +336,8 @@ module me_part_tb;
         end
       end
       SOURCE_CURRENT: begin
+        if (current_sent == 0)
+          current_fall_due = cycle + REQUEST_FALL_CYCLES;
         current_sent++;
         if (current_sent == CURRENT_WORDS) begin
           current_active = 1'b0;
@@ -336,6 +346,8 @@ module me_part_tb;
         end
       end
       SOURCE_REFERENCE: begin
+        if (reference_sent == 0)
+          reference_fall_due = cycle + REQUEST_FALL_CYCLES;
         reference_sent++;
         if (reference_sent == reference_count[reference_ctu]) begin
           reference_active = 1'b0;
@@ -351,8 +363,13 @@ module me_part_tb;
   // request rules: each rising edge asks for one transfer
   task automatic follow_requests();
     if (fwd_cmd_request && !previous_cmd_request) begin
-      if (command_ahead)
+      if (command_ahead) begin
         command_ahead = 1'b0;
+        if (!reset_seen && command_active
+            && command_words[command_offset[command_ctu] + command_sent][129:128] != KIND_COMMAND)
+          report($sformatf("CTU %0d's bitmap writes were still held when the search ended, cycle %0d",
+                           command_ctu, cycle));
+      end
       else if (command_active)
         report("fwd_cmd_request rose during an unfinished command transfer");
       else if (command_next < ctu_count) begin
@@ -389,6 +406,17 @@ module me_part_tb;
     end
   endtask
 
+  function automatic int check_fall(input string name, input logic request, input int due);
+    if (due < 0 || request !== 1'b1)
+      return -1;
+    if (cycle > due) begin
+      report($sformatf("%s still high %0d cycles after the first word of its transfer, cycle %0d",
+                       name, REQUEST_FALL_CYCLES, cycle));
+      return -1;
+    end
+    return due;
+  endfunction
+
   function automatic source_t pick_source();
     if (current_active)
       return SOURCE_CURRENT;
@@ -401,6 +429,8 @@ module me_part_tb;
 
   // reset in mid-traffic
   task automatic begin_reset();
+    if (result_ctu < ctu_count && stall_results[result_ctu] && res_valid !== 1'b1)
+      report("no result beat was waiting when rst_n was asserted");
     in_reset = 1'b1;
     reset_seen = 1'b1;
     reset_cycle = 0;
@@ -410,6 +440,9 @@ module me_part_tb;
     current_active = 1'b0;
     reference_active = 1'b0;
     command_active = 1'b0;
+    command_fall_due = -1;
+    current_fall_due = -1;
+    reference_fall_due = -1;
     result_stalled = 1'b0;
   endtask
 
@@ -472,6 +505,7 @@ module me_part_tb;
         report($sformatf("result beat at cycle %0d after the last expected CTU", cycle));
       else begin
         check_beat(result_ctu, result_beat, res_data, res_last);
+        beats_checked++;
         result_beat++;
         if (result_beat == RESULT_BEATS) begin
           last_beat_cycle[result_ctu] = cycle;
@@ -546,6 +580,10 @@ module me_part_tb;
     previous_ref_request = 1'b0;
     result_ctu = 0;
     result_beat = 0;
+    beats_checked = 0;
+    command_fall_due = -1;
+    current_fall_due = -1;
+    reference_fall_due = -1;
     first_command_cycle = -1;
     finished_cycle = -1;
     result_stalled = 1'b0;
@@ -558,18 +596,22 @@ module me_part_tb;
       loads_done_cycle[ctu] = -1;
       last_beat_cycle[ctu] = -1;
     end
-
-    repeat (POWER_UP_RESET_CYCLES) @(posedge clk);
-    rst_n <= 1'b1;
-    result_ctu = next_result_ctu(0);
-    running = 1'b1;
   end
 
   always @(posedge clk) begin
     bit accepted;
     source_t source;
 
-    if (running) begin
+    if (!running) begin
+      cycle++;
+      if (cycle == POWER_UP_RESET_CYCLES) begin
+        rst_n <= 1'b1;
+        result_ctu = next_result_ctu(0);
+        running = 1'b1;
+        cycle = 0;
+      end
+    end
+    else begin
       cycle++;
       accepted = fwd_valid && fwd_ready === 1'b1;
 
@@ -584,6 +626,9 @@ module me_part_tb;
         if (accepted)
           word_accepted();
         take_result();
+        command_fall_due = check_fall("fwd_cmd_request", fwd_cmd_request, command_fall_due);
+        current_fall_due = check_fall("fwd_cur_request", fwd_cur_request, current_fall_due);
+        reference_fall_due = check_fall("fwd_ref_request", fwd_ref_request, reference_fall_due);
         follow_requests();
 
         // an unrequested command during the previous CTU's search
