@@ -1,0 +1,142 @@
+module me_sad_column (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] upper_reference,
+  input  logic [127:0] lower_reference,
+  input  logic [127:0] current_now,
+  input  logic [127:0] current_previous,
+  input  logic         lower_select,
+  input  logic         accumulate,
+  input  logic         coarse,
+  input  logic [2:0]   accumulator_index,
+  input  logic         clear,
+  input  logic         total_clear,
+  input  logic         band_end,
+  input  logic [1:0]   band,
+  input  logic [20:0]  best64_cost,
+  input  logic [3:0]   read_slot,
+  output logic [19:0]  value,
+  output logic         exceeds
+);
+
+  logic [15:0][7:0] difference;
+  logic [3:0][9:0] quad_sum;
+  logic [10:0] low_sum;
+  logic [10:0] high_sum;
+  logic [11:0] row_sum;
+  logic [7:0][15:0] accumulator;
+  logic [19:0] total;
+  logic [7:0][15:0] sum8;
+  logic [3:0][15:0] sum16;
+  logic [1:0][17:0] sum32;
+  logic [19:0] sum64;
+  logic merge_first;
+  logic merge_second;
+  logic [1:0] merge_band;
+
+  // D: absolute differences
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 16; x++) begin
+      logic [7:0] reference_pixel;
+      logic [7:0] current_pixel;
+      reference_pixel = lower_select ? lower_reference[8*x +: 8] : upper_reference[8*x +: 8];
+      current_pixel = lower_select ? current_previous[8*x +: 8] : current_now[8*x +: 8];
+      if (reference_pixel > current_pixel) begin
+        difference[x] <= reference_pixel - current_pixel;
+      end
+      else begin
+        difference[x] <= current_pixel - reference_pixel;
+      end
+    end
+  end
+
+  // T1: sixteen to four
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      quad_sum[k] <= 10'(difference[4*k]) + 10'(difference[4*k+1]) + 10'(difference[4*k+2]) + 10'(difference[4*k+3]);
+    end
+  end
+
+  // T2: four to two, and the whole row for the coarse search and the 64x64 total
+  always_ff @(posedge clk) begin
+    low_sum <= 11'(quad_sum[0]) + 11'(quad_sum[1]);
+    high_sum <= 11'(quad_sum[2]) + 11'(quad_sum[3]);
+    row_sum <= 12'(quad_sum[0]) + 12'(quad_sum[1]) + 12'(quad_sum[2]) + 12'(quad_sum[3]);
+  end
+
+  // C: 8x8 accumulators, or one coarse candidate each
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      logic hit;
+      logic [15:0] addend;
+      if (coarse) begin
+        hit = accumulator_index == 3'(k);
+        addend = 16'(row_sum);
+      end
+      else begin
+        hit = accumulator_index[1:0] == 2'(k / 2);
+        addend = (k % 2 == 1) ? 16'(high_sum) : 16'(low_sum);
+      end
+      if (accumulate && hit) begin
+        accumulator[k] <= (clear ? 16'd0 : accumulator[k]) + addend;
+      end
+    end
+    if (accumulate && !coarse) begin
+      total <= (total_clear ? 20'd0 : total) + 20'(row_sum);
+    end
+  end
+
+  // band end: snapshot, then merge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_first <= 1'b0;
+      merge_second <= 1'b0;
+    end
+    else begin
+      merge_first <= accumulate && band_end;
+      merge_second <= merge_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate && band_end) begin
+      merge_band <= band;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_first) begin
+      sum8 <= accumulator;
+      sum64 <= total;
+      for (int x = 0; x < 4; x++) begin
+        sum16[x] <= (merge_band[0] ? sum16[x] : 16'd0) + accumulator[2*x] + accumulator[2*x+1];
+      end
+    end
+    if (merge_second && merge_band[0]) begin
+      for (int y = 0; y < 2; y++) begin
+        sum32[y] <= (merge_band[1] ? sum32[y] : 18'd0) + 18'(sum16[2*y]) + 18'(sum16[2*y+1]);
+      end
+    end
+  end
+
+  // early-termination compare
+  always_ff @(posedge clk) begin
+    exceeds <= {1'b0, sum64} > best64_cost;
+  end
+
+  // record read-out
+  always_comb begin
+    case (read_slot)
+      4'd0: value = sum64;
+      4'd1: value = 20'(sum32[0]);
+      4'd2: value = 20'(sum32[1]);
+      4'd3: value = 20'(sum16[0]);
+      4'd4: value = 20'(sum16[1]);
+      4'd5: value = 20'(sum16[2]);
+      4'd6: value = 20'(sum16[3]);
+      4'd15: value = 20'd0;
+      default: value = 20'(sum8[read_slot - 4'd7]);
+    endcase
+  end
+
+endmodule
