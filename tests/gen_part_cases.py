@@ -41,6 +41,7 @@ class Ctu:
     unclean: tuple = ()
     clean: tuple = ()
     early_delay: int = 0
+    current_ahead: bool = False
     after_reset: bool = False
     reset_after_reference: int = 0
     stall_results: bool = False
@@ -185,6 +186,7 @@ def control_word(ctu, command_count, reference_count):
         | int(ctu.after_reset) << 48
         | int(ctu.stall_results) << 49
         | int(ctu.aborted) << 50
+        | int(ctu.current_ahead) << 51
         | ctu.reset_after_reference << 52
     )
 
@@ -316,8 +318,8 @@ def runs():
         ]),
         Run("writes_during_search", 384, 192, 19, [
             Ctu(2, 1, True, motion=(14, -9), qp=30),
-            Ctu(3, 1, False, motion=(14, -9), unclean=((15, 16, 0, 23),), qp=30,
-                early_delay=2500),
+            Ctu(3, 1, False, motion=(14, -9), unclean=((12, 12, 0, 23),), qp=30,
+                early_delay=2500, current_ahead=True),
         ]),
     ]
 
