@@ -85,6 +85,7 @@ module me_part_tb;
   bit after_reset [MAX_CTUS];
   bit stall_results [MAX_CTUS];
   bit aborted [MAX_CTUS];
+  bit current_ahead_of [MAX_CTUS];
   int reset_after_reference [MAX_CTUS];
 
   // bench state
@@ -114,6 +115,7 @@ module me_part_tb;
   int current_ctu;
   int current_sent;
   bit current_active;
+  bit current_ahead;
   int reference_next;
   int reference_ctu;
   int reference_sent;
@@ -265,6 +267,7 @@ module me_part_tb;
       after_reset[ctu] = control[ctu + 1][48];
       stall_results[ctu] = control[ctu + 1][49];
       aborted[ctu] = control[ctu + 1][50];
+      current_ahead_of[ctu] = control[ctu + 1][51];
       reset_after_reference[ctu] = int'(control[ctu + 1][63:52]);
       command_offset[ctu] = command_total;
       reference_offset[ctu] = reference_total;
@@ -315,6 +318,14 @@ module me_part_tb;
     command_ahead = ahead;
   endtask
 
+  task automatic start_current(input bit ahead);
+    current_ctu = current_next;
+    current_next++;
+    current_sent = 0;
+    current_active = 1'b1;
+    current_ahead = ahead;
+  endtask
+
   task automatic note_loads(input int ctu);
     if (current_done[ctu] && reference_done[ctu])
       loads_done_cycle[ctu] = cycle;
@@ -333,10 +344,12 @@ module me_part_tb;
         if (command_sent == command_count[command_ctu]) begin
           command_active = 1'b0;
           command_done[command_ctu] = 1'b1;
+          if (command_ahead && current_ahead_of[command_ctu] && current_next == command_ctu)
+            start_current(1'b1);
         end
       end
       SOURCE_CURRENT: begin
-        if (current_sent == 0)
+        if (current_sent == 0 && !current_ahead)
           current_fall_due = cycle + REQUEST_FALL_CYCLES;
         current_sent++;
         if (current_sent == CURRENT_WORDS) begin
@@ -382,14 +395,12 @@ module me_part_tb;
     end
 
     if (fwd_cur_request && !previous_cur_request) begin
-      if (current_active)
+      if (current_ahead)
+        current_ahead = 1'b0;
+      else if (current_active)
         report("fwd_cur_request rose during an unfinished current transfer");
-      else if (current_next < ctu_count) begin
-        current_ctu = current_next;
-        current_next++;
-        current_sent = 0;
-        current_active = 1'b1;
-      end
+      else if (current_next < ctu_count)
+        start_current(1'b0);
     end
 
     if (fwd_ref_request && !previous_ref_request) begin
@@ -438,6 +449,7 @@ module me_part_tb;
     res_ready <= 1'b0;
     idle_forward();
     current_active = 1'b0;
+    current_ahead = 1'b0;
     reference_active = 1'b0;
     command_active = 1'b0;
     command_fall_due = -1;
@@ -571,6 +583,7 @@ module me_part_tb;
     current_ctu = 0;
     current_sent = 0;
     current_active = 1'b0;
+    current_ahead = 1'b0;
     reference_next = 0;
     reference_ctu = 0;
     reference_sent = 0;
