@@ -20,11 +20,17 @@ module me_sad_column (
 );
 
   logic [15:0][7:0] difference;
+  logic [15:0] borrow;
   logic [3:0][9:0] quad_sum;
   logic [10:0] low_sum;
   logic [10:0] high_sum;
   logic [11:0] row_sum;
   logic [7:0][15:0] accumulator;
+  logic even_write;
+  logic odd_write;
+  logic [15:0] even_sum;
+  logic [15:0] odd_sum;
+  logic [1:0] write_pair;
   logic [19:0] total;
   logic [7:0][15:0] sum8;
   logic [3:0][15:0] sum16;
@@ -35,25 +41,25 @@ module me_sad_column (
   logic [1:0] merge_band;
 
   // D: absolute differences
+  // a negative difference is kept inverted and its missing one is added in T1, which saves an incrementer per pixel
   always_ff @(posedge clk) begin
     for (int x = 0; x < 16; x++) begin
       logic [7:0] reference_pixel;
       logic [7:0] current_pixel;
+      logic [8:0] signed_difference;
       reference_pixel = lower_select ? lower_reference[8*x +: 8] : upper_reference[8*x +: 8];
       current_pixel = lower_select ? current_previous[8*x +: 8] : current_now[8*x +: 8];
-      if (reference_pixel > current_pixel) begin
-        difference[x] <= reference_pixel - current_pixel;
-      end
-      else begin
-        difference[x] <= current_pixel - reference_pixel;
-      end
+      signed_difference = {1'b0, reference_pixel} - {1'b0, current_pixel};
+      difference[x] <= signed_difference[7:0] ^ {8{signed_difference[8]}};
+      borrow[x] <= signed_difference[8];
     end
   end
 
   // T1: sixteen to four
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      quad_sum[k] <= 10'(difference[4*k]) + 10'(difference[4*k+1]) + 10'(difference[4*k+2]) + 10'(difference[4*k+3]);
+      quad_sum[k] <= 10'(difference[4*k]) + 10'(difference[4*k+1]) + 10'(difference[4*k+2]) + 10'(difference[4*k+3])
+                   + 10'(borrow[4*k]) + 10'(borrow[4*k+1]) + 10'(borrow[4*k+2]) + 10'(borrow[4*k+3]);
     end
   end
 
@@ -65,20 +71,24 @@ module me_sad_column (
   end
 
   // C: 8x8 accumulators, or one coarse candidate each
+  // at most one even and one odd accumulator change in a cycle, so two adders serve all eight
+  always_comb begin
+    logic [1:0] pair;
+    pair = coarse ? accumulator_index[2:1] : accumulator_index[1:0];
+    even_write = accumulate && (!coarse || !accumulator_index[0]);
+    odd_write = accumulate && (!coarse || accumulator_index[0]);
+    even_sum = (clear ? 16'd0 : accumulator[2*pair]) + (coarse ? 16'(row_sum) : 16'(low_sum));
+    odd_sum = (clear ? 16'd0 : accumulator[2*pair+1]) + (coarse ? 16'(row_sum) : 16'(high_sum));
+    write_pair = pair;
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      logic hit;
-      logic [15:0] addend;
-      if (coarse) begin
-        hit = accumulator_index == 3'(k);
-        addend = 16'(row_sum);
+    for (int k = 0; k < 4; k++) begin
+      if (even_write && write_pair == 2'(k)) begin
+        accumulator[2*k] <= even_sum;
       end
-      else begin
-        hit = accumulator_index[1:0] == 2'(k / 2);
-        addend = (k % 2 == 1) ? 16'(high_sum) : 16'(low_sum);
-      end
-      if (accumulate && hit) begin
-        accumulator[k] <= (clear ? 16'd0 : accumulator[k]) + addend;
+      if (odd_write && write_pair == 2'(k)) begin
+        accumulator[2*k+1] <= odd_sum;
       end
     end
     if (accumulate && !coarse) begin
@@ -135,7 +145,7 @@ module me_sad_column (
       4'd5: value = 20'(sum16[2]);
       4'd6: value = 20'(sum16[3]);
       4'd15: value = 20'd0;
-      default: value = 20'(sum8[read_slot - 4'd7]);
+      default: value = 20'(sum8[3'(read_slot - 4'd7)]);
     endcase
   end
 
