@@ -362,8 +362,20 @@ module me_search_sequencer
     logic [7:0] pred_dx_selected;
     logic [7:0] pred_dy_selected;
     logic [7:0] base;
-    pred_dx_selected = predictor_dx[next_predictor];
-    pred_dy_selected = predictor_dy[next_predictor];
+    case (next_predictor)
+      2'd1: begin
+        pred_dx_selected = predictor_dx[1];
+        pred_dy_selected = predictor_dy[1];
+      end
+      2'd2: begin
+        pred_dx_selected = predictor_dx[2];
+        pred_dy_selected = predictor_dy[2];
+      end
+      default: begin
+        pred_dx_selected = predictor_dx[0];
+        pred_dy_selected = predictor_dy[0];
+      end
+    endcase
     base = pred_dx_selected + 8'd71 + 8'(next_offset);
     prepared_column <= phase + base[7:4];
     prepared_rotation <= base[3:0];
