@@ -57,6 +57,7 @@ class Run:
     ctus: list
     forward_gap_percent: int = 0
     result_stall_percent: int = 0
+    texture_spacing: int = 8
 
 
 def candidate_columns(package):
@@ -91,7 +92,7 @@ def padded(picture, x, y, height, width):
 
 def build_pictures(run):
     rng = np.random.default_rng(run.seed)
-    reference = texture(rng, run.height, run.width)
+    reference = texture(rng, run.height, run.width, run.texture_spacing)
 
     # flat rows at the top of the match make early termination wait for the
     # first textured band
@@ -283,13 +284,11 @@ def runs():
             Ctu(2, 3, True, motion=(-88, 24), copies=((88, -24), (-3, 5)), qp=37),
         ]),
         Run("edges", 64 * 5, 64 * 4, 13, [
-            Ctu(0, 0, True, motion=(-40, -14), unclean=((0, 0, 7, 7),), qp=28),
+            Ctu(0, 0, True, motion=(-40, -10), unclean=((0, 0, 7, 7),), qp=28),
             Ctu(4, 3, True, motion=(40, -20), unclean=((edge_column, edge_column, 20, 20),), qp=28),
-            Ctu(2, 2, True, motion=(-88, -24), copies=((88, 24), (-88, 24)),
-                unclean=((1, 1, 14, 14), (1, 1, 26, 26), (3, 3, 11, 11), (14, 14, 28, 28),
-                         (18, 18, 22, 22)),
-                qp=28),
-        ]),
+            Ctu(2, 2, True, motion=(-94, -30), unclean=((2, 2, 11, 11), (1, 1, 16, 16)), qp=28),
+            Ctu(2, 1, True, motion=(94, 30), unclean=((18, 18, 13, 13), (15, 15, 20, 20)), qp=28),
+        ], texture_spacing=16),
         Run("all_rejected", 384, 192, 14, [
             Ctu(2, 1, True, motion=(8, 4), unclean=((0, 23, 0, 23),), qp=30),
             Ctu(3, 1, False, motion=(-86, -5), clean=((5, 10, 7, 15),), qp=30),
