@@ -38,6 +38,8 @@ class Ctu:
     refresh: tuple = (0, 1, 16, 256)
     copies: tuple = ()
     flat_rows: int = 0
+    lower_motion: tuple = None
+    lower_rows: int = 48
     unclean: tuple = ()
     clean: tuple = ()
     early_delay: int = 0
@@ -128,6 +130,11 @@ def build_pictures(run):
         if x + 64 > run.width or y + 64 > run.height:
             raise SystemExit(f"{run.name}: CTU ({ctu.column}, {ctu.band}) leaves the picture")
         block = padded(reference, x + ctu.motion[0], y + ctu.motion[1], 64, 64)
+        if ctu.lower_motion:
+            # the lower rows match another vector, which only a group that is
+            # not stopped early can find
+            lower = padded(reference, x + ctu.lower_motion[0], y + ctu.lower_motion[1], 64, 64)
+            block[ctu.lower_rows:] = lower[ctu.lower_rows:]
         noise = rng.integers(-2, 3, block.shape)
         if ctu.flat_rows:
             noise[:ctu.flat_rows] = 0
@@ -296,7 +303,8 @@ def runs():
         Run("early_termination", 384, 448, 15, [
             Ctu(2, 1, True, motion=(6, -5), qp=26),
             Ctu(2, 3, True, motion=(-7, 3), flat_rows=24, qp=26),
-            Ctu(2, 5, True, motion=(3, 9), flat_rows=44, qp=26),
+            Ctu(2, 5, True, motion=(0, 0), lower_motion=(-6, 7), lower_rows=40, qp=26),
+            Ctu(3, 5, False, motion=(0, 0), lower_motion=(5, 6), lower_rows=48, qp=26),
         ]),
         Run("refresh_penalty", 448, 192, 16, [
             Ctu(2, 1, True, motion=(42, 2), refresh=(15, 3, 8, 900),
