@@ -40,6 +40,7 @@ class Ctu:
     flat_rows: int = 0
     lower_motion: tuple = None
     lower_rows: int = 48
+    scatter: int = 0
     unclean: tuple = ()
     clean: tuple = ()
     early_delay: int = 0
@@ -135,6 +136,14 @@ def build_pictures(run):
             # not stopped early can find
             lower = padded(reference, x + ctu.lower_motion[0], y + ctu.lower_motion[1], 64, 64)
             block[ctu.lower_rows:] = lower[ctu.lower_rows:]
+        if ctu.scatter:
+            # each 8x8 block moves on its own, so winners fall in many groups and columns
+            for top in range(0, 64, 8):
+                for left in range(0, 64, 8):
+                    offset = rng.integers(-ctu.scatter, ctu.scatter + 1, 2)
+                    block[top:top + 8, left:left + 8] = padded(
+                        reference, x + left + ctu.motion[0] + offset[0],
+                        y + top + ctu.motion[1] + offset[1], 8, 8)
         noise = rng.integers(-2, 3, block.shape)
         if ctu.flat_rows:
             noise[:ctu.flat_rows] = 0
@@ -289,6 +298,8 @@ def runs():
             Ctu(2, 1, True, motion=(-88, -24), copies=((88, 24), (1, -2)),
                 early_termination=False, qp=22),
             Ctu(2, 3, True, motion=(-88, 24), copies=((88, -24), (-3, 5)), qp=37),
+            Ctu(3, 3, False, motion=(88, 24), scatter=8, early_termination=False, qp=22),
+            Ctu(4, 3, False, motion=(-88, -24), scatter=8, early_termination=False, qp=22),
         ]),
         Run("edges", 64 * 5, 64 * 4, 13, [
             Ctu(0, 0, True, motion=(-40, -10), unclean=((0, 0, 7, 7),), qp=28),
