@@ -17,7 +17,6 @@ WINDOW_HEIGHT = 128
 CTU_X = 96
 CTU_Y = 32
 COLUMN_PIXELS = 16
-WINDOW_COLUMNS = WINDOW_WIDTH // COLUMN_PIXELS
 STRIPE_ROWS = 8
 COPY_COLUMNS = 18
 STRIPES = 18
@@ -269,6 +268,7 @@ class BitmapCopy:
 
 
 def penalty(block, dx, zone, penalty_cost):
+    # an empty zone (refresh width and penalty distance both 0) overlaps nothing
     size, block_x, _ = block
     low = CTU_X + block_x + dx
     high = low + size
