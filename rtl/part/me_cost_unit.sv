@@ -40,7 +40,7 @@ module me_cost_unit
   localparam int COLUMNS = CANDIDATE_COLUMNS;
   localparam int LEVELS = $clog2(COLUMNS);
   localparam int LEAVES = 1 << LEVELS;
-  localparam int QUEUE_DEPTH = (45 + COLUMNS - 1) / COLUMNS;
+  localparam int QUEUE_DEPTH = 2;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int SERIAL_BITS = $clog2(COLUMNS);
 
@@ -68,11 +68,15 @@ module me_cost_unit
     return 64 >> size_code;
   endfunction
 
-  // signed Exp-Golomb length
-  function automatic logic [4:0] golomb_bits(input logic signed [8:0] value);
-    logic [8:0] magnitude;
+  // signed Exp-Golomb length of the difference, both differences formed side by side
+  function automatic logic [4:0] golomb_bits(input logic [7:0] value, input logic [7:0] predictor);
+    logic [8:0] forward;
+    logic [7:0] backward;
+    logic [7:0] magnitude;
     logic [4:0] bits;
-    magnitude = value[8] ? -value : value;
+    forward = {value[7], value} - {predictor[7], predictor};
+    backward = predictor - value;
+    magnitude = forward[8] ? backward : forward[7:0];
     bits = 5'd1;
     for (int position = 0; position < 8; position++) begin
       if (magnitude[position]) begin
@@ -102,23 +106,40 @@ module me_cost_unit
     penalty_ceiling <= $signed(zone_high);
   end
 
-  // stage 1: vector differences and block position in the window
-  logic [13:0] geometry;
-  logic [7:0]  base_x;
-  logic [7:0]  base_y;
+  // stage 1: code lengths, block position in the window, stripes under the margin
+  logic [13:0]       geometry;
+  logic [7:0]        base_x;
+  logic [7:0]        base_y;
+  logic signed [9:0] first_row;
+  logic [17:0]       upper_stripes;
+  logic [17:0]       lower_stripes;
 
   assign geometry = block_geometry(rec_block);
   assign base_x = 8'd96 + {2'd0, geometry[11:6]};
   assign base_y = 8'd32 + {2'd0, geometry[5:0]};
+  assign first_row = $signed({{2{rec_dy[0][7]}}, rec_dy[0]}) + $signed({2'd0, base_y});
+
+  // a record holds at most two vertical offsets, the one of column 0 and the next one down,
+  // so the stripe ranges are formed twice per record rather than once per column
+  always_comb begin
+    for (int stripe = 0; stripe < 18; stripe++) begin
+      upper_stripes[stripe] = (int'(first_row) < 8 * stripe + 4)
+                            & (int'(first_row) >= 8 * stripe - 11 - block_size(geometry[13:12]));
+      lower_stripes[stripe] = (int'(first_row) < 8 * stripe + 3)
+                            & (int'(first_row) >= 8 * stripe - 12 - block_size(geometry[13:12]));
+    end
+  end
 
   logic               stage1_valid;
   logic               stage1_coarse;
   logic [6:0]         stage1_block;
   logic [1:0]         stage1_size;
-  logic signed [8:0]  stage1_vx [COLUMNS];
-  logic signed [8:0]  stage1_vy [COLUMNS];
+  logic [17:0]        stage1_upper_stripes;
+  logic [17:0]        stage1_lower_stripes;
+  logic [4:0]         stage1_bits_x [COLUMNS];
+  logic [4:0]         stage1_bits_y [COLUMNS];
   logic signed [9:0]  stage1_x [COLUMNS];
-  logic signed [9:0]  stage1_y [COLUMNS];
+  logic [COLUMNS-1:0] stage1_lower;
   logic [19:0]        stage1_sad [COLUMNS];
   logic [7:0]         stage1_dx [COLUMNS];
   logic [7:0]         stage1_dy [COLUMNS];
@@ -128,12 +149,14 @@ module me_cost_unit
     stage1_coarse <= rec_coarse;
     stage1_block <= rec_block;
     stage1_size <= geometry[13:12];
+    stage1_upper_stripes <= upper_stripes;
+    stage1_lower_stripes <= lower_stripes;
     stage1_live <= rec_live;
     for (int column = 0; column < COLUMNS; column++) begin
-      stage1_vx[column] <= $signed({rec_dx[column][7], rec_dx[column]}) - $signed({mvp_x[7], mvp_x});
-      stage1_vy[column] <= $signed({rec_dy[column][7], rec_dy[column]}) - $signed({mvp_y[7], mvp_y});
+      stage1_bits_x[column] <= golomb_bits(rec_dx[column], mvp_x);
+      stage1_bits_y[column] <= golomb_bits(rec_dy[column], mvp_y);
       stage1_x[column] <= $signed({{2{rec_dx[column][7]}}, rec_dx[column]}) + $signed({2'd0, base_x});
-      stage1_y[column] <= $signed({{2{rec_dy[column][7]}}, rec_dy[column]}) + $signed({2'd0, base_y});
+      stage1_lower[column] <= rec_dy[column] != rec_dy[0];
       stage1_sad[column] <= rec_sad[column];
       stage1_dx[column] <= rec_dx[column];
       stage1_dy[column] <= rec_dy[column];
@@ -146,36 +169,30 @@ module me_cost_unit
     end
   end
 
-  // stage 2: code lengths, penalty zone, copy columns and stripes under the margin
+  // stage 2: bit count, penalty zone, copy columns under the margin, unclean stripes in range
   logic               stage2_valid;
   logic               stage2_coarse;
   logic [6:0]         stage2_block;
-  logic [4:0]         stage2_bits_x [COLUMNS];
-  logic [4:0]         stage2_bits_y [COLUMNS];
+  logic [17:0]        stage2_upper_unclean;
+  logic [17:0]        stage2_lower_unclean;
+  logic [5:0]         stage2_bits [COLUMNS];
   logic [COLUMNS-1:0] stage2_penalty;
   logic [17:0]        stage2_columns [COLUMNS];
-  logic [17:0]        stage2_unclean [COLUMNS];
+  logic [COLUMNS-1:0] stage2_lower;
   logic [19:0]        stage2_sad [COLUMNS];
   logic [7:0]         stage2_dx [COLUMNS];
   logic [7:0]         stage2_dy [COLUMNS];
   logic [COLUMNS-1:0] stage2_live;
 
-  logic [17:0] column_range [COLUMNS];
-  logic [17:0] stripe_range [COLUMNS];
-  logic [17:0] unclean_in_range [COLUMNS];
+  logic [17:0]        column_range [COLUMNS];
   logic [COLUMNS-1:0] in_zone;
 
-  // the block plus the four-pixel margin, as copy columns (x + 16) / 16 and stripes (row + 8) / 8
+  // copy column of window x is (x + 16) / 16
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
       for (int index = 0; index < 18; index++) begin
         column_range[column][index] = (int'(stage1_x[column]) < 16 * index + 4)
                                     & (int'(stage1_x[column]) >= 16 * index - 19 - block_size(stage1_size));
-        stripe_range[column][index] = (int'(stage1_y[column]) < 8 * index + 4)
-                                    & (int'(stage1_y[column]) >= 8 * index - 11 - block_size(stage1_size));
-      end
-      for (int index = 0; index < 18; index++) begin
-        unclean_in_range[column][index] = |(stripe_range[column] & ~copy_clean[index]);
       end
       in_zone[column] = (16'(stage1_x[column]) < penalty_ceiling)
                       & (16'(stage1_x[column]) > penalty_floor[stage1_size]);
@@ -185,13 +202,16 @@ module me_cost_unit
   always_ff @(posedge clk) begin
     stage2_coarse <= stage1_coarse;
     stage2_block <= stage1_block;
+    stage2_lower <= stage1_lower;
     stage2_live <= stage1_live;
     stage2_penalty <= in_zone;
+    for (int index = 0; index < 18; index++) begin
+      stage2_upper_unclean[index] <= |(stage1_upper_stripes & ~copy_clean[index]);
+      stage2_lower_unclean[index] <= |(stage1_lower_stripes & ~copy_clean[index]);
+    end
     for (int column = 0; column < COLUMNS; column++) begin
-      stage2_bits_x[column] <= golomb_bits(stage1_vx[column]);
-      stage2_bits_y[column] <= golomb_bits(stage1_vy[column]);
+      stage2_bits[column] <= {1'b0, stage1_bits_x[column]} + {1'b0, stage1_bits_y[column]};
       stage2_columns[column] <= column_range[column];
-      stage2_unclean[column] <= unclean_in_range[column];
       stage2_sad[column] <= stage1_sad[column];
       stage2_dx[column] <= stage1_dx[column];
       stage2_dy[column] <= stage1_dy[column];
@@ -204,12 +224,12 @@ module me_cost_unit
     end
   end
 
-  // stage 3: rejection, bit count, penalty added to the SAD
+  // stage 3: rejection, lambda times bits, penalty added to the SAD
   logic               stage3_valid;
   logic               stage3_coarse;
   logic [6:0]         stage3_block;
-  logic [5:0]         stage3_bits [COLUMNS];
   logic [COLUMNS-1:0] stage3_ok;
+  logic [18:0]        stage3_product [COLUMNS];
   logic [20:0]        stage3_sum [COLUMNS];
   logic [7:0]         stage3_dx [COLUMNS];
   logic [7:0]         stage3_dy [COLUMNS];
@@ -218,8 +238,10 @@ module me_cost_unit
     stage3_coarse <= stage2_coarse;
     stage3_block <= stage2_block;
     for (int column = 0; column < COLUMNS; column++) begin
-      stage3_bits[column] <= {1'b0, stage2_bits_x[column]} + {1'b0, stage2_bits_y[column]};
-      stage3_ok[column] <= stage2_live[column] & ~|(stage2_columns[column] & stage2_unclean[column]);
+      stage3_ok[column] <= stage2_live[column]
+                         & ~|(stage2_columns[column]
+                              & (stage2_lower[column] ? stage2_lower_unclean : stage2_upper_unclean));
+      stage3_product[column] <= lambda16 * stage2_bits[column];
       stage3_sum[column] <= {1'b0, stage2_sad[column]}
                           + (stage2_penalty[column] ? {5'd0, penalty_cost} : 21'd0);
       stage3_dx[column] <= stage2_dx[column];
@@ -233,13 +255,12 @@ module me_cost_unit
     end
   end
 
-  // stage 4: lambda times bits
+  // stage 4: cost
   logic               stage4_valid;
   logic               stage4_coarse;
   logic [6:0]         stage4_block;
-  logic [18:0]        stage4_product [COLUMNS];
   logic [COLUMNS-1:0] stage4_ok;
-  logic [20:0]        stage4_sum [COLUMNS];
+  logic [20:0]        stage4_cost [COLUMNS];
   logic [7:0]         stage4_dx [COLUMNS];
   logic [7:0]         stage4_dy [COLUMNS];
 
@@ -248,8 +269,7 @@ module me_cost_unit
     stage4_block <= stage3_block;
     stage4_ok <= stage3_ok;
     for (int column = 0; column < COLUMNS; column++) begin
-      stage4_product[column] <= lambda16 * stage3_bits[column];
-      stage4_sum[column] <= stage3_sum[column];
+      stage4_cost[column] <= stage3_sum[column] + {6'd0, stage3_product[column][18:4]};
       stage4_dx[column] <= stage3_dx[column];
       stage4_dy[column] <= stage3_dy[column];
     end
@@ -258,32 +278,6 @@ module me_cost_unit
     end
     else begin
       stage4_valid <= stage3_valid;
-    end
-  end
-
-  // stage 5: cost
-  logic               stage5_valid;
-  logic               stage5_coarse;
-  logic [6:0]         stage5_block;
-  logic [COLUMNS-1:0] stage5_ok;
-  logic [20:0]        stage5_cost [COLUMNS];
-  logic [7:0]         stage5_dx [COLUMNS];
-  logic [7:0]         stage5_dy [COLUMNS];
-
-  always_ff @(posedge clk) begin
-    stage5_coarse <= stage4_coarse;
-    stage5_block <= stage4_block;
-    stage5_ok <= stage4_ok;
-    for (int column = 0; column < COLUMNS; column++) begin
-      stage5_cost[column] <= stage4_sum[column] + {6'd0, stage4_product[column][18:4]};
-      stage5_dx[column] <= stage4_dx[column];
-      stage5_dy[column] <= stage4_dy[column];
-    end
-    if (!rst_n) begin
-      stage5_valid <= 1'b0;
-    end
-    else begin
-      stage5_valid <= stage4_valid;
     end
   end
 
@@ -296,10 +290,10 @@ module me_cost_unit
   always_comb begin
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       if (leaf < COLUMNS) begin
-        leaf_ok[leaf] = stage5_ok[leaf];
-        leaf_cost[leaf] = stage5_cost[leaf];
-        leaf_dx[leaf] = stage5_dx[leaf];
-        leaf_dy[leaf] = stage5_dy[leaf];
+        leaf_ok[leaf] = stage4_ok[leaf];
+        leaf_cost[leaf] = stage4_cost[leaf];
+        leaf_dx[leaf] = stage4_dx[leaf];
+        leaf_dy[leaf] = stage4_dy[leaf];
       end
       else begin
         leaf_ok[leaf] = 1'b0;
@@ -363,7 +357,7 @@ module me_cost_unit
   logic [6:0]        tree_block [LEVELS];
 
   always_ff @(posedge clk) begin
-    tree_block[0] <= stage5_block;
+    tree_block[0] <= stage4_block;
     for (int level = 1; level < LEVELS; level++) begin
       tree_block[level] <= tree_block[level - 1];
     end
@@ -371,7 +365,7 @@ module me_cost_unit
       tree_valid <= '0;
     end
     else begin
-      tree_valid <= {tree_valid[LEVELS-2:0], stage5_valid & ~stage5_coarse};
+      tree_valid <= {tree_valid[LEVELS-2:0], stage4_valid & ~stage4_coarse};
     end
   end
 
@@ -382,6 +376,8 @@ module me_cost_unit
   assign fine_dy = node_dy[0];
 
   // coarse records wait here and leave one candidate per cycle
+  // the core sends a coarse record at most every COLUMNS cycles, the rate at which they leave,
+  // so two entries are enough
   logic [20:0]          queue_cost [QUEUE_DEPTH][COLUMNS];
   logic [COLUMNS-1:0]   queue_ok [QUEUE_DEPTH];
   logic [7:0]           queue_dx [QUEUE_DEPTH];
@@ -392,7 +388,7 @@ module me_cost_unit
   logic                 queue_pop;
   logic [COUNT_BITS-1:0] queue_slot;
 
-  assign queue_push = stage5_valid & stage5_coarse;
+  assign queue_push = stage4_valid & stage4_coarse;
   assign queue_pop = (queue_count != '0) & (serial_column == SERIAL_BITS'(COLUMNS - 1));
   assign queue_slot = queue_count - COUNT_BITS'(queue_pop);
 
@@ -406,10 +402,10 @@ module me_cost_unit
         queue_dy[entry] <= queue_dy[entry + 1];
       end
       if (queue_push && queue_slot == COUNT_BITS'(entry)) begin
-        queue_cost[entry] <= stage5_cost;
-        queue_ok[entry] <= stage5_ok;
-        queue_dx[entry] <= stage5_dx[0];
-        queue_dy[entry] <= stage5_dy[0];
+        queue_cost[entry] <= stage4_cost;
+        queue_ok[entry] <= stage4_ok;
+        queue_dx[entry] <= stage4_dx[0];
+        queue_dy[entry] <= stage4_dy[0];
       end
     end
   end
@@ -435,8 +431,8 @@ module me_cost_unit
     end
   end
 
-  // the last coarse record has passed the five cost stages once coarse_done is six cycles old
-  logic [5:0] coarse_delay;
+  // the last coarse record has passed the four cost stages once coarse_done is five cycles old
+  logic [4:0] coarse_delay;
   logic       coarse_tail;
 
   always_ff @(posedge clk) begin
@@ -446,9 +442,9 @@ module me_cost_unit
       coarse_finished <= 1'b0;
     end
     else begin
-      coarse_delay <= {coarse_delay[4:0], coarse_done};
+      coarse_delay <= {coarse_delay[3:0], coarse_done};
       coarse_finished <= 1'b0;
-      if (coarse_delay[5]) begin
+      if (coarse_delay[4]) begin
         coarse_tail <= 1'b1;
       end
       else if (coarse_tail && queue_count == '0) begin

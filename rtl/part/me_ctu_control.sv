@@ -59,7 +59,7 @@ module me_ctu_control
 );
 
   // cost unit, minimum over the columns, tracker lookup, compare and write
-  localparam int DRAIN_CYCLES = 5 + $clog2(CANDIDATE_COLUMNS) + 4;
+  localparam int DRAIN_CYCLES = 4 + $clog2(CANDIDATE_COLUMNS) + 4;
 
   // received command
   logic        command_pending;
