@@ -134,15 +134,16 @@ module me_result_output
   always_ff @(posedge clk) begin
     if (output_load) begin
       res_data <= beat_data;
-      res_last <= beat_last & beat_valid;
     end
     if (!rst_n) begin
       res_valid <= 1'b0;
+      res_last <= 1'b0;
       results_sent <= 1'b0;
     end
     else begin
       if (output_load) begin
         res_valid <= beat_valid;
+        res_last <= beat_last & beat_valid;
       end
       results_sent <= res_valid & res_ready & res_last;
     end
