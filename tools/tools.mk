@@ -5,14 +5,17 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 # synthesis of level $(1) into $(BUILD)/$(1)/synth
+# the RTL is copied first, so that the reference for equivalence checking is read from the same
+# sources while others go on editing them
 define synthesize
 rm -rf $(BUILD)/$(1)/synth
-mkdir -p $(BUILD)/$(1)/synth
-TOP=$(1) OUT=$(BUILD)/$(1)/synth RTL_FILES='$($(1)_RTL)' INCLUDE_DIRS='$(INCLUDE_DIRS)' \
-BLACKBOXES='$($(1)_BLACKBOXES)' RESETS='$($(1)_RESETS)' SDC=constraints/$(1).func.sdc \
-LIB_FILES='$(SLOW_LIBS) $(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS=$(THREADS) \
-$(SYNTH) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl >$(BUILD)/$(1)/synth/synth.log 2>&1 \
-|| { tail -n 40 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+mkdir -p $(BUILD)/$(1)/synth/rtl
+cp --parents $($(1)_RTL) $(BUILD)/$(1)/synth/rtl/
+TOP=$(1) OUT=$(BUILD)/$(1)/synth RTL_FILES='$(addprefix $(BUILD)/$(1)/synth/rtl/,$($(1)_RTL))' \
+INCLUDE_DIRS='$(INCLUDE_DIRS)' BLACKBOXES='$($(1)_BLACKBOXES)' RESETS='$($(1)_RESETS)' \
+SDC=constraints/$(1).func.sdc LIB_FILES='$(SLOW_LIBS) $(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+THREADS=$(THREADS) $(SYNTH) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
+>$(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -n 40 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 grep -h 'FLOW-04[0-6]' $(BUILD)/$(1)/synth/synth.log
 cat $(BUILD)/$(1)/synth/stats.txt
 endef
@@ -21,13 +24,16 @@ endef
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the
 # real folder behind build/ with its inputs in in/; scan outputs leave both designs for the
 # placed netlist, whose chains are stitched
+# where the reference holds an x (a read past the end of an array, say), any value of the
+# netlist must pass there, which golden_x: dont_care allows
 define check_equivalence
 rm -rf $(3)
 mkdir -p $(3)/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 $(foreach module,$($(1)_BLACKBOXES),--blackbox $(module)) \
 $(if $(filter placed,$(4)),--remove-port scan_out) \
--o $(3)/in/ref.v --findings $(3)/in/ref.findings $($(1)_RTL) >$(3)/ref.log 2>&1 \
+-o $(3)/in/ref.v --findings $(3)/in/ref.findings $(addprefix $(BUILD)/$(1)/synth/rtl/,$($(1)_RTL)) \
+>$(3)/ref.log 2>&1 \
 || { tail -n 20 $(3)/ref.log; exit 1; }
 $(if $(filter placed,$(4)),python3 tools/eqcheck/drop_output.py $(2) $(1) scan_out >$(3)/in/net.v,cp $(2) $(3)/in/net.v)
 cp -r $(BUILD)/$(1)/synth/stages $(3)/in/stages
@@ -35,7 +41,8 @@ sed -e "s|@TOP@|$(1)|" \
 -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))|" \
 -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$($(1)_CLOCKS),'$(clock)'))|" \
 -e "s|@IGNORED@|$(subst $(space),$(comma) ,$(foreach cell,$(NO_FUNCTION_CELLS),'$(cell)'))|" \
--e "s|@THREADS@|$(THREADS)|" tools/eqcheck/$(4).yaml >$(3)/job.yaml
+-e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' \
+$(3)/in/ref.findings && echo dont_care || echo free)|" tools/eqcheck/$(4).yaml >$(3)/job.yaml
 cd $(3) && $(EQUIV) --config job.yaml >run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 tail -n 1 $(3)/run.log
 endef
