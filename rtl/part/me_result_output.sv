@@ -131,6 +131,8 @@ module me_result_output
   end
 
   // output registers, loaded whenever the previous beat has gone
+  // res_ready is the one input without a pin register: seen a cycle late, it would either let a
+  // held beat be taken twice or force res_valid down before the transfer
   always_ff @(posedge clk) begin
     if (output_load) begin
       res_data <= beat_data;
