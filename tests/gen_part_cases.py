@@ -41,6 +41,8 @@ class Ctu:
     lower_motion: tuple = None
     lower_rows: int = 48
     scatter: int = 0
+    periodic: bool = False
+    random_unclean: float = 0.0
     unclean: tuple = ()
     clean: tuple = ()
     early_delay: int = 0
@@ -60,6 +62,8 @@ class Run:
     ctus: list
     forward_gap_percent: int = 0
     result_stall_percent: int = 0
+    random_order: bool = False
+    result_pause: int = 0
     texture_spacing: int = 8
 
 
@@ -96,6 +100,16 @@ def padded(picture, x, y, height, width):
 def build_pictures(run):
     rng = np.random.default_rng(run.seed)
     reference = texture(rng, run.height, run.width, run.texture_spacing)
+
+    # a window that repeats every 8 pixels makes many candidates cost exactly
+    # the same, so the tie rules decide the results
+    for ctu in run.ctus:
+        if ctu.periodic:
+            tile = np.random.default_rng(run.seed).integers(24, 232, (8, 8))
+            rows = np.arange(max(64 * ctu.band - 40, 0), min(64 * ctu.band + 104, run.height))
+            columns = np.arange(max(64 * ctu.column - 104, 0),
+                                min(64 * ctu.column + 168, run.width))
+            reference[np.ix_(rows, columns)] = tile[np.ix_(rows % 8, columns % 8)]
 
     # flat rows at the top of the match make early termination wait for the
     # first textured band
@@ -214,12 +228,13 @@ def generate(run, columns):
     clean = np.ones((picture_columns, run.height // 8), dtype=bool)
     partition = model.Partition(columns)
 
-    control = [len(run.ctus) | columns << 16 | run.forward_gap_percent << 32
-               | run.result_stall_percent << 40]
+    control = [len(run.ctus) | columns << 16 | run.forward_gap_percent << 24
+               | run.result_stall_percent << 32 | int(run.random_order) << 40
+               | run.result_pause << 48]
     commands, currents, references, expected = [], [], [], []
     summary = []
     previous = None
-    for ctu in run.ctus:
+    for index, ctu in enumerate(run.ctus):
         if not ctu.first_in_band:
             if (previous is None or previous.band != ctu.band
                     or previous.column + 1 != ctu.column):
@@ -227,6 +242,13 @@ def generate(run, columns):
         for value, rectangles in ((False, ctu.unclean), (True, ctu.clean)):
             for x_first, x_last, stripe_first, stripe_last in rectangles:
                 clean[x_first:x_last + 1, stripe_first:stripe_last + 1] = value
+        if ctu.random_unclean:
+            spots = np.random.default_rng(run.seed * 100 + index)
+            for x in range(max(4 * ctu.column - 7, 0), min(4 * ctu.column + 11, picture_columns)):
+                for stripe in range(max(8 * ctu.band - STRIPE_OFFSET, 0),
+                                    min(8 * ctu.band - STRIPE_OFFSET + 18, clean.shape[1])):
+                    if spots.random() < ctu.random_unclean:
+                        clean[x, stripe] = False
 
         if ctu.after_reset:
             partition.reset()
@@ -294,12 +316,14 @@ def runs():
             Ctu(3, 1, False, motion=(9, -3), early_termination=False, qp=32),
             Ctu(4, 1, False, motion=(10, -2), early_termination=False, qp=32),
         ]),
-        Run("group_shapes", 384, 320, 12, [
+        Run("group_shapes", 384, 512, 12, [
             Ctu(2, 1, True, motion=(-88, -24), copies=((88, 24), (1, -2)),
                 early_termination=False, qp=22),
             Ctu(2, 3, True, motion=(-88, 24), copies=((88, -24), (-3, 5)), qp=37),
             Ctu(3, 3, False, motion=(88, 24), scatter=8, early_termination=False, qp=22),
             Ctu(4, 3, False, motion=(-88, -24), scatter=8, early_termination=False, qp=22),
+            Ctu(2, 6, True, motion=(4, 0), periodic=True, qp=24),
+            Ctu(3, 6, False, motion=(0, 0), periodic=True, qp=24),
         ]),
         Run("edges", 64 * 5, 64 * 4, 13, [
             Ctu(0, 0, True, motion=(-40, -10), unclean=((0, 0, 7, 7),), qp=28),
@@ -310,6 +334,7 @@ def runs():
         Run("all_rejected", 384, 192, 14, [
             Ctu(2, 1, True, motion=(8, 4), unclean=((0, 23, 0, 23),), qp=30),
             Ctu(3, 1, False, motion=(-86, -5), clean=((5, 10, 7, 15),), qp=30),
+            Ctu(4, 1, False, motion=(10, -3), clean=((0, 23, 0, 23),), random_unclean=0.02, qp=30),
         ]),
         Run("early_termination", 384, 448, 15, [
             Ctu(2, 1, True, motion=(6, -5), qp=26),
@@ -328,7 +353,7 @@ def runs():
         Run("backpressure", 384, 192, 17, [
             Ctu(2, 1, True, motion=(-17, 6), qp=30),
             Ctu(3, 1, False, motion=(-15, 5), qp=30),
-        ], forward_gap_percent=40, result_stall_percent=50),
+        ], forward_gap_percent=40, result_stall_percent=50, random_order=True, result_pause=5000),
         Run("reset", 384, 192, 18, [
             Ctu(2, 1, True, motion=(5, 5), qp=30, stall_results=True),
             Ctu(3, 1, False, motion=(4, 4), qp=30, reset_after_reference=300, aborted=True),
