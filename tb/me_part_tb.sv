@@ -14,6 +14,7 @@ module me_part_tb;
   localparam int POWER_UP_RESET_CYCLES = 10;
   localparam int RESET_CYCLES = 8;
   localparam int RESULTS_BEFORE_STALL = 20;
+  localparam int RESULTS_BEFORE_PAUSE = 10;
   localparam int DRAIN_CYCLES = 200;
   localparam int MAX_REPORTS = 40;
   localparam int REQUEST_FALL_CYCLES = 8;
@@ -77,6 +78,8 @@ module me_part_tb;
   int ctu_count;
   int forward_gap_percent;
   int result_stall_percent;
+  bit random_order;
+  int result_pause;
   int command_count [MAX_CTUS];
   int command_offset [MAX_CTUS];
   int reference_count [MAX_CTUS];
@@ -130,10 +133,16 @@ module me_part_tb;
   int command_fall_due;
   int current_fall_due;
   int reference_fall_due;
+  bit command_sent_ahead;
+  bit current_sent_ahead;
+  int command_words_since_rise;
+  int current_words_since_rise;
+  int reference_words_since_rise;
 
   int result_ctu;
   int result_beat;
   int beats_checked;
+  int pause_until;
   int first_command_cycle;
   int last_beat_cycle [MAX_CTUS];
   int finished_cycle;
@@ -245,9 +254,11 @@ module me_part_tb;
     $readmemh({folder, "expected.hex"}, expected_beats);
 
     ctu_count = int'(control[0][15:0]);
-    files_columns = int'(control[0][31:16]);
-    forward_gap_percent = int'(control[0][39:32]);
-    result_stall_percent = int'(control[0][47:40]);
+    files_columns = int'(control[0][23:16]);
+    forward_gap_percent = int'(control[0][31:24]);
+    result_stall_percent = int'(control[0][39:32]);
+    random_order = control[0][40];
+    result_pause = int'(control[0][63:48]);
     if (ctu_count < 1 || ctu_count > MAX_CTUS) begin
       $error("no usable stimulus in %s (CTU count %0d)", folder, ctu_count);
       $finish;
@@ -316,6 +327,7 @@ module me_part_tb;
     command_sent = 0;
     command_active = 1'b1;
     command_ahead = ahead;
+    command_sent_ahead = ahead;
   endtask
 
   task automatic start_current(input bit ahead);
@@ -324,6 +336,7 @@ module me_part_tb;
     current_sent = 0;
     current_active = 1'b1;
     current_ahead = ahead;
+    current_sent_ahead = ahead;
   endtask
 
   task automatic note_loads(input int ctu);
@@ -340,6 +353,7 @@ module me_part_tb;
           first_command_cycle = cycle;
         if (command_sent == 0 && !command_ahead)
           command_fall_due = cycle + REQUEST_FALL_CYCLES;
+        command_words_since_rise++;
         command_sent++;
         if (command_sent == command_count[command_ctu]) begin
           command_active = 1'b0;
@@ -351,6 +365,7 @@ module me_part_tb;
       SOURCE_CURRENT: begin
         if (current_sent == 0 && !current_ahead)
           current_fall_due = cycle + REQUEST_FALL_CYCLES;
+        current_words_since_rise++;
         current_sent++;
         if (current_sent == CURRENT_WORDS) begin
           current_active = 1'b0;
@@ -361,6 +376,7 @@ module me_part_tb;
       SOURCE_REFERENCE: begin
         if (reference_sent == 0)
           reference_fall_due = cycle + REQUEST_FALL_CYCLES;
+        reference_words_since_rise++;
         reference_sent++;
         if (reference_sent == reference_count[reference_ctu]) begin
           reference_active = 1'b0;
@@ -375,6 +391,20 @@ module me_part_tb;
 
   // request rules: each rising edge asks for one transfer
   task automatic follow_requests();
+    if (!fwd_cmd_request && previous_cmd_request && command_words_since_rise == 0 && !command_sent_ahead)
+      report($sformatf("fwd_cmd_request fell at cycle %0d before a word of its transfer arrived", cycle));
+    if (!fwd_cur_request && previous_cur_request && current_words_since_rise == 0 && !current_sent_ahead)
+      report($sformatf("fwd_cur_request fell at cycle %0d before a word of its transfer arrived", cycle));
+    if (!fwd_ref_request && previous_ref_request && reference_words_since_rise == 0)
+      report($sformatf("fwd_ref_request fell at cycle %0d before a word of its transfer arrived", cycle));
+
+    if (fwd_cmd_request && !previous_cmd_request)
+      command_words_since_rise = 0;
+    if (fwd_cur_request && !previous_cur_request)
+      current_words_since_rise = 0;
+    if (fwd_ref_request && !previous_ref_request)
+      reference_words_since_rise = 0;
+
     if (fwd_cmd_request && !previous_cmd_request) begin
       if (command_ahead) begin
         command_ahead = 1'b0;
@@ -429,13 +459,20 @@ module me_part_tb;
   endfunction
 
   function automatic source_t pick_source();
+    source_t candidates [3];
+    int count;
+    count = 0;
     if (current_active)
-      return SOURCE_CURRENT;
+      candidates[count++] = SOURCE_CURRENT;
     if (reference_active)
-      return SOURCE_REFERENCE;
+      candidates[count++] = SOURCE_REFERENCE;
     if (command_active)
-      return SOURCE_COMMAND;
-    return SOURCE_NONE;
+      candidates[count++] = SOURCE_COMMAND;
+    if (count == 0)
+      return SOURCE_NONE;
+    if (random_order)
+      return candidates[$urandom_range(count - 1)];
+    return candidates[0];
   endfunction
 
   // reset in mid-traffic
@@ -504,6 +541,8 @@ module me_part_tb;
     if (result_ctu < ctu_count && stall_results[result_ctu] && !reset_seen
         && result_beat >= RESULTS_BEFORE_STALL)
       res_ready <= 1'b0;
+    else if (cycle < pause_until)
+      res_ready <= 1'b0;
     else if (result_stall_percent != 0)
       res_ready <= ($urandom_range(99) >= result_stall_percent);
     else
@@ -519,6 +558,10 @@ module me_part_tb;
         check_beat(result_ctu, result_beat, res_data, res_last);
         beats_checked++;
         result_beat++;
+
+        // hold the rest of the CTU's results back past the next CTU's loads and coarse search
+        if (result_pause != 0 && result_beat == RESULTS_BEFORE_PAUSE && result_ctu + 1 < ctu_count)
+          pause_until = cycle + result_pause;
         if (result_beat == RESULT_BEATS) begin
           last_beat_cycle[result_ctu] = cycle;
           result_ctu = next_result_ctu(result_ctu + 1);
@@ -594,6 +637,12 @@ module me_part_tb;
     result_ctu = 0;
     result_beat = 0;
     beats_checked = 0;
+    pause_until = 0;
+    command_sent_ahead = 1'b0;
+    current_sent_ahead = 1'b0;
+    command_words_since_rise = 0;
+    current_words_since_rise = 0;
+    reference_words_since_rise = 0;
     command_fall_due = -1;
     current_fall_due = -1;
     reference_fall_due = -1;
