@@ -145,12 +145,12 @@ module me_ctu_control
         STATE_COPY: begin
           if (copy_done) begin
             ctu_start <= 1'b1;
+            command_pending <= 1'b0;
             state <= STATE_SEARCH;
           end
         end
         default: begin
           if (search_done) begin
-            command_pending <= 1'b0;
             state <= STATE_LOAD;
           end
         end
@@ -188,21 +188,27 @@ module me_ctu_control
   assign result_first = active_first;
 
   // requests rise once after reset and then at each end of search
+  // a command taken during a search is not asked for again, and its reference transfer is asked
+  // for only once the search has ended, because refill words wait while a search runs
   logic awake;
   logic wake;
+  logic reference_wanted;
+  logic raise_reference;
 
   assign wake = ~awake;
+  assign raise_reference = reference_wanted & (state == STATE_LOAD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awake <= 1'b0;
+      reference_wanted <= 1'b0;
       fwd_cmd_request <= 1'b0;
       fwd_cur_request <= 1'b0;
       fwd_ref_request <= 1'b0;
     end
     else begin
       awake <= 1'b1;
-      if (wake || search_done) begin
+      if (wake || (search_done && !command_pending && !command_valid)) begin
         fwd_cmd_request <= 1'b1;
       end
       else if (arrival_valid && (arrival_kind == KIND_COMMAND || arrival_kind == KIND_BITMAP)) begin
@@ -215,6 +221,12 @@ module me_ctu_control
         fwd_cur_request <= 1'b0;
       end
       if (command_valid) begin
+        reference_wanted <= 1'b1;
+      end
+      else if (raise_reference) begin
+        reference_wanted <= 1'b0;
+      end
+      if (raise_reference) begin
         fwd_ref_request <= 1'b1;
       end
       else if (arrival_valid && arrival_kind == KIND_REFERENCE) begin
