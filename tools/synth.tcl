@@ -32,6 +32,9 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # build
+# paths between registers are built 5% longer than the constraints' derate, as room for what
+# placement and repair lose; at eight columns it cost 0.6% of cell area
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $out/stages
 
 # results
