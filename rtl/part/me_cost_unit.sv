@@ -96,14 +96,17 @@ module me_cost_unit
   end
 
   // lower penalty bound by block size
+  // a zone of zero width and zero distance is empty and overlaps nothing
   logic signed [15:0] penalty_floor [4];
   logic signed [15:0] penalty_ceiling;
+  logic               penalty_zone;
 
   always_ff @(posedge clk) begin
     for (int size = 0; size < 4; size++) begin
       penalty_floor[size] <= $signed(zone_low) - 16'(block_size(2'(size)));
     end
     penalty_ceiling <= $signed(zone_high);
+    penalty_zone <= $signed(zone_low) < $signed(zone_high);
   end
 
   // stage 1: code lengths, block position in the window, stripes under the margin
@@ -194,7 +197,8 @@ module me_cost_unit
         column_range[column][index] = (int'(stage1_x[column]) < 16 * index + 4)
                                     & (int'(stage1_x[column]) >= 16 * index - 19 - block_size(stage1_size));
       end
-      in_zone[column] = (16'(stage1_x[column]) < penalty_ceiling)
+      in_zone[column] = penalty_zone
+                      & (16'(stage1_x[column]) < penalty_ceiling)
                       & (16'(stage1_x[column]) > penalty_floor[stage1_size]);
     end
   end
