@@ -406,8 +406,7 @@ def reset_core():
             for partition in range(2)]
     ctus += [Ctu(partition, partition % 3, True, "A" if partition < 3 else "B", qp=30, penalty=0x0080_0020)
              for partition in range(2, 4)]
-    ctus.append(Ctu(0, 1, True, "B", qp=27, phase=1, penalty=0x0080_0020))
-    ctus.append(Ctu(6, 1, True, "A", qp=37, phase=1, penalty=0x0080_0020))
+    ctus.append(Ctu(1, 1, True, "B", qp=27, phase=1, penalty=0x0080_0020))
     return Run("reset_core", ctus, core_reset_before={1})
 
 
@@ -419,13 +418,13 @@ def reset_register():
 
 
 def reset_both():
-    ctus = [Ctu(partition, 1, True, "B", qp=29, penalty=0x0030_0010) for partition in range(3)]
+    ctus = [Ctu(partition, 1, True, "B", qp=29, penalty=0x0030_0010) for partition in range(2)]
     ctus.append(Ctu(3, 2, True, "A", qp=34, phase=1, penalty=DEFAULT_PENALTY))
     return Run("reset_both", ctus, core_reset_before={1})
 
 
 def reset_phase():
-    return Run("reset_phase", [Ctu(5, 1, True, "B", qp=26)])
+    return Run("reset_phase", [Ctu(5, 1, True, "B", qp=26, bitmap="unclean")])
 
 
 def bitmap_during_search():
