@@ -40,7 +40,17 @@ module me_top_axil_master (
   logic busy;
   logic write_open;
   logic read_open;
+  logic address_taken;
+  logic data_taken;
+  logic read_address_taken;
   logic phase_copy;
+  logic [38:0] outputs_seen;
+  logic started;
+
+  // register-clock edges before each channel's valid rises
+  int address_delay;
+  int data_delay;
+  int read_delay;
 
   initial begin
     axil_awvalid = 1'b0;
@@ -58,8 +68,28 @@ module me_top_axil_master (
     busy = 1'b0;
     write_open = 1'b0;
     read_open = 1'b0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    read_address_taken = 1'b0;
     phase_copy = 1'b0;
+    outputs_seen = '0;
+    started = 1'b0;
+    address_delay = -1;
+    data_delay = -1;
+    read_delay = -1;
     error_count = 0;
+  end
+
+  // The block's register-port outputs are flops on clk_reg, so they may change
+  // only in a core cycle that begins at a clk_reg edge, which reg_phase marks.
+  always @(negedge clk) begin
+    if (started && reg_phase !== 1'b1 &&
+        {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rdata} !== outputs_seen) begin
+      $error("axil: register port outputs changed in a cycle that reg_phase marks as no clk_reg edge");
+      error_count++;
+    end
+    outputs_seen = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rdata};
+    started = started || axil_aresetn;
   end
 
   // The master runs on clk and acts only at register-clock edges, which are
@@ -82,6 +112,9 @@ module me_top_axil_master (
       busy = 1'b0;
       write_open = 1'b0;
       read_open = 1'b0;
+      address_delay = -1;
+      data_delay = -1;
+      read_delay = -1;
     end
     else if (phase_copy === 1'b1) begin
 
@@ -95,14 +128,8 @@ module me_top_axil_master (
       end
 
       // handshakes of this edge
-      if (axil_awvalid && axil_awready)
-        axil_awvalid <= 1'b0;
-      if (axil_wvalid && axil_wready)
-        axil_wvalid <= 1'b0;
-      if (axil_arvalid && axil_arready)
-        axil_arvalid <= 1'b0;
       if (axil_bvalid && axil_bready) begin
-        if (write_open && (axil_awvalid || axil_wvalid)) begin
+        if (write_open && !(address_taken && data_taken)) begin
           $error("axil: write response before the address and data were taken");
           error_count++;
         end
@@ -113,7 +140,7 @@ module me_top_axil_master (
         write_open = 1'b0;
       end
       if (axil_rvalid && axil_rready) begin
-        if (read_open && axil_arvalid) begin
+        if (read_open && !read_address_taken) begin
           $error("axil: read data before the address was taken");
           error_count++;
         end
@@ -124,6 +151,19 @@ module me_top_axil_master (
         command_read_data <= axil_rdata;
         read_open = 1'b0;
       end
+      if (axil_awvalid && axil_awready) begin
+        axil_awvalid <= 1'b0;
+        address_taken = 1'b1;
+      end
+      if (axil_wvalid && axil_wready) begin
+        axil_wvalid <= 1'b0;
+        data_taken = 1'b1;
+      end
+      if (axil_arvalid && axil_arready) begin
+        axil_arvalid <= 1'b0;
+        read_address_taken = 1'b1;
+      end
+
       // finish, or launch on the edge that sees the command
       if (busy) begin
         if (!write_open && !read_open) begin
@@ -134,20 +174,37 @@ module me_top_axil_master (
       else if (command_valid && !command_done) begin
         busy = 1'b1;
         command_aborted <= 1'b0;
+        address_taken = 1'b0;
+        data_taken = 1'b0;
+        read_address_taken = 1'b0;
         if (command_write) begin
           write_open = 1'b1;
-          axil_awvalid <= 1'b1;
+          address_delay = gaps ? $urandom_range(0, 2) : 0;
+          data_delay = gaps ? $urandom_range(0, 2) : 0;
           axil_awaddr <= command_write_address;
-          axil_wvalid <= 1'b1;
           axil_wdata <= command_write_data;
           axil_wstrb <= command_strobe;
         end
         if (command_read) begin
           read_open = 1'b1;
-          axil_arvalid <= 1'b1;
+          read_delay = gaps ? $urandom_range(0, 2) : 0;
           axil_araddr <= command_read_address;
         end
       end
+
+      // raise each valid after its delay, and hold it until its handshake
+      if (address_delay == 0)
+        axil_awvalid <= 1'b1;
+      if (data_delay == 0)
+        axil_wvalid <= 1'b1;
+      if (read_delay == 0)
+        axil_arvalid <= 1'b1;
+      if (address_delay >= 0)
+        address_delay--;
+      if (data_delay >= 0)
+        data_delay--;
+      if (read_delay >= 0)
+        read_delay--;
 
       axil_bready <= !gaps || ($urandom_range(0, 2) != 0);
       axil_rready <= !gaps || ($urandom_range(0, 2) != 0);

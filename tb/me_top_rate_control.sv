@@ -62,6 +62,9 @@ module me_top_rate_control
   // times of each CTU's command, for the figures
   longint command_cycle [MAX_CTUS];
   longint taken_cycle [MAX_CTUS];
+  longint search_words_cycle [MAX_CTUS];
+  longint search_words_end [MAX_CTUS];
+  longint words_taken;
   longint cycle;
 
   logic [7:0] rc_request_last;
@@ -88,6 +91,8 @@ module me_top_rate_control
       partition_ctu_count[record.partition]++;
       command_cycle[c] = -1;
       taken_cycle[c] = -1;
+      search_words_cycle[c] = -1;
+      search_words_end[c] = -1;
       search_due[c] = 0;
     end
   end
@@ -132,6 +137,7 @@ module me_top_rate_control
     loaded_seen = '0;
     phase_started = '0;
     phase_key = '1;
+    words_taken = 0;
     cycle = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       command_cursor[p] = 0;
@@ -149,6 +155,7 @@ module me_top_rate_control
     if (!rst_n) begin
       rc_valid <= 1'b0;
       config_request <= 1'b0;
+      words_taken += longint'(outgoing.size());
       outgoing.delete();
       requests.delete();
       search_waiting.delete();
@@ -184,6 +191,10 @@ module me_top_rate_control
             command_cycle[sent_ctus[p][$]] = cycle;
         end
         void'(outgoing.pop_front());
+        words_taken++;
+        for (int c = 0; c < ctu_count; c++)
+          if (search_words_end[c] == words_taken)
+            search_words_cycle[c] = cycle;
       end
 
       // words that open a phase go out first
@@ -232,6 +243,7 @@ module me_top_rate_control
         int ctu;
         ctu = search_waiting.pop_front();
         push_list(int'(record_of(ctu).search_start), int'(record_of(ctu).search_count));
+        search_words_end[ctu] = words_taken + longint'(outgoing.size());
       end
 
       // the oldest request whose phase is open gets its bitmap writes and command

@@ -259,8 +259,6 @@ module me_top_tb;
 
   // clock
   initial begin
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     clk = 1'b0;
@@ -683,6 +681,7 @@ module me_top_tb;
 
   task automatic run_reset_core();
     logic [31:0] value;
+    longint released;
     start_traffic();
 
     // cut the second CTU's results in half while the streams are busy
@@ -692,6 +691,15 @@ module me_top_tb;
       fail("reset_core: CTU_COUNT is 0 after a CTU has left");
     wait (beat_in_ctu >= 20);
     apply_resets(1'b1, 1'b0, 1);
+    released = cycle;
+    repeat (2)
+      @(posedge clk);
+    if (rc_valid !== 1'b1)
+      fail("reset_core: no rate-control word offered in the first cycle after the reset");
+    while (!(rc_valid && rc_ready))
+      @(posedge clk);
+    $display("reset_core: reset ended after cycle %0d, first rate-control word offered in the next cycle and taken at cycle %0d",
+             released, cycle);
     check_register(REG_CTU_COUNT, 32'h0, "after the core reset");
     check_configuration("after the core reset");
     wait_epoch_done();
@@ -777,6 +785,9 @@ module me_top_tb;
     bit core;
     bit register;
     logic [31:0] penalty;
+    string outcome;
+    string kind_names [4] = '{"", "core", "register", "both"};
+    string access_names [2] = '{"an ERROR_COUNT read", "a PENALTY write"};
 
     write_config_of(first_ctu_of_phase(0));
     for (int kind = 1; kind <= 3; kind++) begin
@@ -800,6 +811,14 @@ module me_top_tb;
             apply_resets(core, register, 0);
           end
         join
+        if (aborted)
+          outcome = "dropped";
+        else if (write)
+          outcome = "done";
+        else
+          outcome = $sformatf("read %h", value);
+        $display("reset_phase: %s reset %0d cycles into %s: %s", kind_names[kind], offset,
+                 access_names[write], outcome);
         if (!write && !aborted && value !== count && !(core && value === 32'h0))
           fail($sformatf("reset_phase: kind %0d offset %0d: ERROR_COUNT read %h, expected %h", kind, offset, value,
                          count));
@@ -826,10 +845,24 @@ module me_top_tb;
     start_traffic();
     wait_epoch_done();
     check_status("end of run");
+
+    // the words must have crossed the link while their CTU was still running
+    for (int c = 0; c < ctu_count; c++) begin
+      if (record_of(c).search_count == 0)
+        continue;
+      $display("bitmap_during_search: CTU %0d took its command at cycle %0d, its bitmap words crossed the link by %0d and its last beat left at %0d",
+               c, u_rate_control.taken_cycle[c], u_rate_control.search_words_cycle[c],
+               u_collector.completion_cycle[c]);
+      if (u_rate_control.search_words_cycle[c] < 0 ||
+          u_rate_control.search_words_cycle[c] >= u_collector.completion_cycle[c])
+        fail($sformatf("bitmap_during_search: the bitmap words of CTU %0d did not cross while it ran", c));
+    end
   endtask
 
   // main sequence
   initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
     for (int i = 0; i < HEADER_WORDS; i++)
       header[i] = '0;
     $readmemh(case_file(test, "run.hex"), header);
