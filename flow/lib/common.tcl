@@ -1,0 +1,117 @@
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc read_platform_lefs {platform_dir macros {extra_lefs {}}} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_platform_libs {platform_dir corner macros {extra_libs {}}} {
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+
+  # the fakeram has a typical view only
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+  foreach lib $extra_libs {
+    read_liberty $lib
+  }
+}
+
+proc save_stage {stage_dir design} {
+  file mkdir $stage_dir
+  write_db $stage_dir/$design.odb
+  write_def $stage_dir/$design.def
+}
+
+proc block_instances {} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+  return $blocks
+}
+
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+}
+
+proc check_constrained_endpoints {report_file} {
+  check_setup -unconstrained_endpoints > $report_file
+  set stream [open $report_file]
+  set text [string trim [read $stream]]
+  close $stream
+  if {$text ne ""} {
+    puts $text
+    error "unconstrained endpoints, see $report_file"
+  }
+}
+
+# a constraint that matches nothing is an error here, not a warning
+proc read_constraints {sdc_file log_file} {
+  log_begin $log_file
+  read_sdc $sdc_file
+  log_end
+  set stream [open $log_file]
+  set misses [regexp -all -line -inline {^.*(?:not found|does nothing).*$} [read $stream]]
+  close $stream
+  if {[llength $misses] > 0} {
+    puts [join $misses \n]
+    error "[llength $misses] constraints in $sdc_file match nothing"
+  }
+}
+
+proc report_overflow {congestion_file summary_file} {
+  set stream [open $congestion_file]
+  set text [read $stream]
+  close $stream
+  set tracks 0
+  set edges 0
+  foreach {match over} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr tracks $over
+    incr edges
+  }
+  set summary "overflow $tracks tracks in $edges gcells"
+  set stream [open $summary_file w]
+  puts $stream $summary
+  close $stream
+  puts $summary
+}

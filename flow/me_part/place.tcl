@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage_dir $build_dir/place
+file mkdir $stage_dir
+read_db $build_dir/floorplan/$design.odb
+read_constraints $sdc_file $stage_dir/constraints.log
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stream [open $stage_dir/routing_layers.txt w]
+puts $stream "signal $signal_layers\nclock $clock_layers"
+close $stream
+
+# first placement, for the chain order only
+global_placement -density $placement_density -skip_routability
+
+scan_stitch_chains $scan_chains scan_in scan_out
+
+global_placement -timing_driven -density $placement_density
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner
+estimate_parasitics -placement
+check_constrained_endpoints $stage_dir/unconstrained.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $stage_dir/timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $stage_dir/endpoints.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_design_area
+
+# supplies
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $stage_dir $design
+write_verilog $stage_dir/$design.v

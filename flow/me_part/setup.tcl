@@ -1,0 +1,43 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+
+set design me_part
+set project_dir [file dirname $flow_dir]
+set build_dir [flow_setting BUILD_DIR $project_dir/build/me_part]
+set netlist [flow_setting NETLIST $build_dir/synth/me_part.v]
+set sdc_file [flow_setting SDC $project_dir/constraints/me_part.func.sdc]
+set platform_dir [flow_setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+
+set_thread_count 4
+
+# views at the slow corner
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+read_platform_lefs $platform_dir $sram_masters
+if {![info exists lef_only]} {
+  read_platform_libs $platform_dir SS $sram_masters
+
+  # cells that repair may not add
+  set_dont_use {DFFHQx4* DFFLQ* SDFL* DFF*x1_* SDF*x1_* DHLx1* DLLx1* ICGx1* DFFASRHQN*}
+  set_dont_use {*AOI*_ASAP7_75t_SL *OAI*_ASAP7_75t_SL A2O1A1*_SL O2A1O1*_SL MAJI*_SL}
+}
+
+# floorplan
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set target_utilization 0.55
+set placement_growth 0.05
+set pin_channel 3.0
+set row_halo 1.08
+
+# scan
+set scan_chains 8
+set scan_exclude {}
+
+# placement
+set placement_density 0.72
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set layer_adjustment 0.25
