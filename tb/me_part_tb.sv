@@ -458,21 +458,23 @@ module me_part_tb;
     return due;
   endfunction
 
+  // the fixed order is the top's; the shuffled order sends the command
+  // transfer first, so the current request must wait through it, and mixes
+  // current and reference words at random
   function automatic source_t pick_source();
-    source_t candidates [3];
-    int count;
-    count = 0;
+    if (random_order) begin
+      if (command_active)
+        return SOURCE_COMMAND;
+      if (current_active && reference_active)
+        return $urandom_range(1) ? SOURCE_CURRENT : SOURCE_REFERENCE;
+    end
     if (current_active)
-      candidates[count++] = SOURCE_CURRENT;
+      return SOURCE_CURRENT;
     if (reference_active)
-      candidates[count++] = SOURCE_REFERENCE;
+      return SOURCE_REFERENCE;
     if (command_active)
-      candidates[count++] = SOURCE_COMMAND;
-    if (count == 0)
-      return SOURCE_NONE;
-    if (random_order)
-      return candidates[$urandom_range(count - 1)];
-    return candidates[0];
+      return SOURCE_COMMAND;
+    return SOURCE_NONE;
   endfunction
 
   // reset in mid-traffic
