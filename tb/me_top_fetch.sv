@@ -136,6 +136,13 @@ module me_top_fetch
     return partition_ctu_count[partition];
   endfunction
 
+  function automatic bit has_transfer(int pending [$], int partition);
+    foreach (pending[i])
+      if (partition_of(pending[i]) == 3'(partition))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit gap();
     return gaps && ($urandom_range(0, 3) == 0);
   endfunction
@@ -214,6 +221,10 @@ module me_top_fetch
       // one transfer for each rising request bit
       for (int p = 0; p < PARTITIONS; p++) begin
         if (ref_request[p] && !ref_request_last[p] && rst_n_last) begin
+          if (has_transfer(ref_pending, p)) begin
+            $error("fetch: ref_request[%0d] rose again before its transfer was complete", p);
+            error_count++;
+          end
           if (ref_cursor[p] < partition_ctu_count[p]) begin
             ref_pending.push_back(partition_ctus[p][ref_cursor[p]]);
             ref_progress[partition_ctus[p][ref_cursor[p]]] = 0;
@@ -225,6 +236,10 @@ module me_top_fetch
           end
         end
         if (cur_request[p] && !cur_request_last[p] && rst_n_last) begin
+          if (has_transfer(cur_pending, p)) begin
+            $error("fetch: cur_request[%0d] rose again before its transfer was complete", p);
+            error_count++;
+          end
           if (cur_cursor[p] < partition_ctu_count[p]) begin
             cur_pending.push_back(partition_ctus[p][cur_cursor[p]]);
             cur_progress[partition_ctus[p][cur_cursor[p]]] = 0;

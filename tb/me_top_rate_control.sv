@@ -47,7 +47,6 @@ module me_top_rate_control
   int partition_ctus [PARTITIONS][MAX_CTUS];
   int partition_ctu_count [PARTITIONS];
   int command_cursor [PARTITIONS];
-  int taken_cursor [PARTITIONS];
   int sent_ctus [PARTITIONS][$];
 
   logic [31:0] outgoing [$];
@@ -139,10 +138,8 @@ module me_top_rate_control
     phase_key = '1;
     words_taken = 0;
     cycle = 0;
-    for (int p = 0; p < PARTITIONS; p++) begin
+    for (int p = 0; p < PARTITIONS; p++)
       command_cursor[p] = 0;
-      taken_cursor[p] = 0;
-    end
   end
 
   always @(posedge clk) begin
@@ -170,10 +167,8 @@ module me_top_rate_control
 
       if (!rst_n_last) begin
         undefined_sent = 0;
-        for (int p = 0; p < PARTITIONS; p++) begin
+        for (int p = 0; p < PARTITIONS; p++)
           command_cursor[p] = first_in_epoch(p);
-          taken_cursor[p] = command_cursor[p];
-        end
       end
 
       // word taken at this edge
@@ -224,8 +219,13 @@ module me_top_rate_control
             push_list(int'(record_of(ctu).taken_start), int'(record_of(ctu).taken_count));
           end
         end
-        if (rc_request[p] && !rc_request_last[p] && rst_n_last)
+        if (rc_request[p] && !rc_request_last[p] && rst_n_last) begin
+          if (p inside {requests}) begin
+            $error("rate control: rc_request[%0d] rose again before its transfer was sent", p);
+            error_count++;
+          end
           requests.push_back(p);
+        end
       end
 
       // words sent while the CTU searches
