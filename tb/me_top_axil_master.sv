@@ -133,7 +133,7 @@ module me_top_axil_master (
           $error("axil: write response before the address and data were taken");
           error_count++;
         end
-        if (axil_bresp != 2'b00) begin
+        if (axil_bresp !== 2'b00) begin
           $error("axil: write response %0d at address %h, expected OKAY", axil_bresp, axil_awaddr);
           error_count++;
         end
@@ -144,7 +144,7 @@ module me_top_axil_master (
           $error("axil: read data before the address was taken");
           error_count++;
         end
-        if (axil_rresp != 2'b00) begin
+        if (axil_rresp !== 2'b00) begin
           $error("axil: read response %0d at address %h, expected OKAY", axil_rresp, axil_araddr);
           error_count++;
         end

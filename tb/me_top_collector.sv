@@ -83,32 +83,32 @@ module me_top_collector
   endfunction
 
   function automatic void compare_header(int ctu, logic [127:0] want, logic [127:0] got);
-    if (got[7:0] != want[7:0])
+    if (got[7:0] !== want[7:0])
       report(ctu, 0, "CTU column", want[7:0], got[7:0]);
-    if (got[13:8] != want[13:8])
+    if (got[13:8] !== want[13:8])
       report(ctu, 0, "QP", want[13:8], got[13:8]);
-    if (got[16] != want[16])
+    if (got[16] !== want[16])
       report(ctu, 0, "first in band", want[16], got[16]);
-    if (got[17] != want[17])
+    if (got[17] !== want[17])
       report(ctu, 0, "no valid vector", want[17], got[17]);
-    if (got[127:125] != want[127:125])
+    if (got[127:125] !== want[127:125])
       report(ctu, 0, "partition", want[127:125], got[127:125]);
-    if ({got[124:18], got[15:14]} != {want[124:18], want[15:14]})
+    if ({got[124:18], got[15:14]} !== {want[124:18], want[15:14]})
       report(ctu, 0, "unused bits", 0, 1);
   endfunction
 
   function automatic void compare_block(int ctu, int beat, int block, logic [63:0] want, logic [63:0] got);
     string name;
     name = $sformatf("block %0d", block);
-    if (got[31:0] != want[31:0])
+    if (got[31:0] !== want[31:0])
       report(ctu, beat, {name, " cost"}, want[31:0], got[31:0]);
-    if (got[39:32] != want[39:32])
+    if (got[39:32] !== want[39:32])
       report(ctu, beat, {name, " dx"}, want[39:32], got[39:32]);
-    if (got[47:40] != want[47:40])
+    if (got[47:40] !== want[47:40])
       report(ctu, beat, {name, " dy"}, want[47:40], got[47:40]);
-    if (got[48] != want[48])
+    if (got[48] !== want[48])
       report(ctu, beat, {name, " valid"}, want[48], got[48]);
-    if (got[63:49] != want[63:49])
+    if (got[63:49] !== want[63:49])
       report(ctu, beat, {name, " unused bits"}, want[63:49], got[63:49]);
   endfunction
 
@@ -155,7 +155,7 @@ module me_top_collector
       end
 
       // a beat that was offered and not taken must stay
-      if (held_last && (!md_valid || md_data != held_data || md_last != held_md_last)) begin
+      if (held_last && (md_valid !== 1'b1 || md_data !== held_data || md_last !== held_md_last)) begin
         error_count++;
         $error("md_: beat withdrawn or changed before md_ready");
       end
@@ -185,10 +185,10 @@ module me_top_collector
           if (beat_in_ctu < BEATS - 1)
             compare_block(active_ctu, beat_in_ctu, 2 * beat_in_ctu - 1,
                           expected[active_ctu * BEATS + beat_in_ctu][127:64], md_data[127:64]);
-          else if (md_data[127:64] != 64'd0)
+          else if (md_data[127:64] !== 64'd0)
             report(active_ctu, beat_in_ctu, "unused high half", 0, md_data[127:64]);
         end
-        if (md_last != (beat_in_ctu == BEATS - 1)) begin
+        if (md_last !== (beat_in_ctu == BEATS - 1)) begin
           error_count++;
           $error("md_: md_last is %0d on beat %0d of a CTU", md_last, beat_in_ctu);
         end

@@ -435,6 +435,16 @@ module me_top_tb;
     end
   end
 
+  // no control output is unknown once the power-up reset has ended
+  always @(posedge clk) begin
+    if (cycle > RESET_CYCLES + 4 &&
+        $isunknown({ref_ready, ref_request, cur_ready, cur_request, rc_ready, rc_request, md_valid, reg_phase,
+                    axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
+      fail("control output unknown after reset");
+    if (cycle > RESET_CYCLES + 4 && md_valid === 1'b1 && $isunknown({md_last, md_data}))
+      fail("md_ beat with unknown bits");
+  end
+
   // the register clock keeps dividing unless both resets hold it
   logic reg_phase_last;
 
