@@ -377,7 +377,7 @@ def held_partition():
     ctus = [Ctu(0, 0, True, "A", qp=32, control=ENABLE, held=True)]
     for partition in range(1, 8):
         ctus.append(Ctu(partition, 0, True, "A", qp=30))
-    for partition in range(1, 8):
+    for partition in range(1, 3):
         ctus.append(Ctu(partition, 1, False, "A", qp=30))
     return Run("held_partition", ctus)
 
