@@ -80,7 +80,7 @@ module me_top_axil_master (
     error_count = 0;
   end
 
-  // The block's register-port outputs are flops on clk_reg, so they may change
+  // the register-port outputs are flops on clk_reg, so they may change
   // only in a core cycle that begins at a clk_reg edge, which reg_phase marks.
   always @(negedge clk) begin
     if (started && reg_phase !== 1'b1 &&
@@ -92,7 +92,7 @@ module me_top_axil_master (
     started = started || axil_aresetn;
   end
 
-  // The master runs on clk and acts only at register-clock edges, which are
+  // the master runs on clk and acts only at register-clock edges, which are
   // the edges that end a cycle in which its registered copy of reg_phase is 1.
   always @(posedge clk) begin
     phase_copy <= reg_phase;

@@ -580,7 +580,7 @@ module me_top_tb;
     if (held < 0)
       return;
 
-    // Each other partition must run a whole CTU, command to last beat, while
+    // each other partition must run a whole CTU, command to last beat, while
     // the held partition searches, and its refills must stay in budget.
     held_start = u_rate_control.taken_cycle[held];
     held_end = u_collector.completion_cycle[held];

@@ -361,6 +361,8 @@ def check_bitmap_sensitivity(run, running, following, columns, pictures):
 # runs
 
 def workload():
+    # bands 0 to 3 run a picture ahead of bands 4 to 7, so their partitions move on to
+    # stream B and its refresh column while the others still code stream A.
     ctus = []
     for partition in range(4):
         ctus.append(Ctu(partition, 2, True, "A", qp=28 + partition))
@@ -374,6 +376,7 @@ def workload():
 
 
 def held_partition():
+    # partition 0 searches without early termination
     ctus = [Ctu(0, 0, True, "A", qp=32, control=ENABLE, held=True)]
     for partition in range(1, 8):
         ctus.append(Ctu(partition, 0, True, "A", qp=30))
@@ -458,7 +461,6 @@ def write_hex(path, words, digits):
 
 
 def write_run(run, columns):
-    lists = []
     words = []
     phase_entries = []
     for phase in sorted(run.phase_lists):
@@ -471,7 +473,6 @@ def write_run(run, columns):
             ranges.append((len(words), len(message_list)))
             words += message_list
         records.append(ctu.record(ranges))
-        lists.append(ranges)
     if len(run.ctus) > MAX_CTUS or len(words) > MAX_RC_WORDS or len(phase_entries) > MAX_PHASES:
         raise ValueError(f"{run.name}: tables exceed the bench's limits")
 
