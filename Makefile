@@ -8,7 +8,8 @@ REAL_BUILD = $(shell readlink -f $(BUILD))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS ?= RVT LVT
-corner_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+ALL_VTS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(if $(2),$(2),$(VTS)),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -16,7 +17,10 @@ corner_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_2111
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
-NO_FUNCTION_CELLS := $(foreach vt,$(patsubst %VT,%,$(VTS)),$(foreach cell,TAPCELL TAPCELL_WITH_FILLER \
+
+# layout repair may take any Vt, so netlists are checked against all three
+CHECK_LIBS := $(call corner_libs,SS,$(ALL_VTS)) $(MACRO_LIBS)
+NO_FUNCTION_CELLS := $(foreach vt,$(patsubst %VT,%,$(ALL_VTS)),$(foreach cell,TAPCELL TAPCELL_WITH_FILLER \
 	FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # cells kept out of every netlist
