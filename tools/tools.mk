@@ -29,7 +29,7 @@ endef
 define check_equivalence
 rm -rf $(3)
 mkdir -p $(3)/in
-$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+$(SYNTH) ref --top $(1) $(foreach lib,$(CHECK_LIBS),--lib $(lib)) \
 $(foreach module,$($(1)_BLACKBOXES),--blackbox $(module)) \
 $(if $(filter placed,$(4)),--remove-port scan_out) \
 -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(addprefix $(BUILD)/$(1)/synth/rtl/,$($(1)_RTL)) \
@@ -38,7 +38,7 @@ $(if $(filter placed,$(4)),--remove-port scan_out) \
 $(if $(filter placed,$(4)),python3 tools/eqcheck/drop_output.py $(2) $(1) scan_out >$(3)/in/net.v,cp $(2) $(3)/in/net.v)
 cp -r $(BUILD)/$(1)/synth/stages $(3)/in/stages
 sed -e "s|@TOP@|$(1)|" \
--e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))|" \
+-e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(CHECK_LIBS),'$(abspath $(lib))'))|" \
 -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$($(1)_CLOCKS),'$(clock)'))|" \
 -e "s|@IGNORED@|$(subst $(space),$(comma) ,$(foreach cell,$(NO_FUNCTION_CELLS),'$(cell)'))|" \
 -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' \
