@@ -74,14 +74,30 @@ proc check_supply_pins {} {
   }
 }
 
+# An endpoint that only a set_max_delay bounds, such as a reset synchronizer's first
+# stage behind an unclocked port, is listed by check_setup but counts as constrained.
 proc check_constrained_endpoints {report_file} {
-  check_setup -unconstrained_endpoints > $report_file
+  check_setup -verbose -unconstrained_endpoints > $report_file
   set stream [open $report_file]
-  set text [string trim [read $stream]]
+  set lines [split [read $stream] \n]
   close $stream
-  if {$text ne ""} {
-    puts $text
-    error "unconstrained endpoints, see $report_file"
+  set open {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    puts [join [lrange $open 0 20] \n]
+    error "[llength $open] unconstrained endpoints, see $report_file"
   }
 }
 

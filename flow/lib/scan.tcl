@@ -109,6 +109,11 @@ proc remove_dead_drivers {net} {
     return
   }
   foreach driver $drivers {
+    if {[[$driver getMaster] isBlock]} {
+      return
+    }
+  }
+  foreach driver $drivers {
     set inputs {}
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -123,7 +128,21 @@ proc remove_dead_drivers {net} {
   odb::dbNet_destroy $net
 }
 
-proc scan_stitch_chains {chain_count scan_in scan_out} {
+proc connect_scan_out {port net} {
+  set old_net [$port getNet]
+  if {$old_net eq $net} {
+    return
+  }
+  $port disconnect
+  if {$old_net ne "NULL"} {
+    remove_dead_drivers $old_net
+  }
+  $port connect $net
+}
+
+# Chain n starts at scan_in[n], runs through its share of the scan flops and then, if
+# blocks are given, through chain n of each block in turn, and ends at scan_out[n].
+proc scan_stitch_chains {chain_count scan_in scan_out {blocks {}} {lockup_master ""}} {
   set block [ord::get_db_block]
   set flops [lsort -integer -index 1 [scan_flops]]
   set total [llength $flops]
@@ -131,6 +150,9 @@ proc scan_stitch_chains {chain_count scan_in scan_out} {
     error "$total scan flops for $chain_count chains"
   }
   set band [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 4}]
+  if {$lockup_master ne ""} {
+    set lockup_master [[ord::get_db] findMaster $lockup_master]
+  }
 
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
@@ -147,14 +169,29 @@ proc scan_stitch_chains {chain_count scan_in scan_out} {
       [$flop findITerm SI] connect $previous
       set previous [output_net $flop QN]
     }
+    set clock [[[lindex $order end] findITerm CLK] getNet]
 
-    set out_port [$block findBTerm "$scan_out\[$chain\]"]
-    set old_net [$out_port getNet]
-    $out_port disconnect
-    if {$old_net ne "NULL"} {
-      remove_dead_drivers $old_net
+    # a lockup latch, open while the clock is low, ahead of each block
+    foreach part $blocks {
+      set name [$part getName]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$name"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $clock
+      set latched [odb::dbNet_create $block "scan_lockup_${chain}_${name}_q"]
+      [$latch findITerm Q] connect $latched
+
+      set part_in [$part findITerm "$scan_in\[$chain\]"]
+      set old_net [$part_in getNet]
+      $part_in disconnect
+      if {$old_net ne "NULL" && $old_net ne $previous} {
+        remove_dead_drivers $old_net
+      }
+      $part_in connect $latched
+      set previous [output_net $part "$scan_out\[$chain\]"]
+      set clock [[$part findITerm clk] getNet]
     }
-    $out_port connect $previous
-    puts "scan chain $chain: [llength $order] flops"
+
+    connect_scan_out [$block findBTerm "$scan_out\[$chain\]"] $previous
+    puts "scan chain $chain: [llength $order] flops, [llength $blocks] blocks"
   }
 }

@@ -10,17 +10,35 @@ set stream [open $stage_dir/routing_layers.txt w]
 puts $stream "signal $signal_layers\nclock $clock_layers"
 close $stream
 
+# The read data of all ten macro columns leaves their pin channels just above the
+# logic strip, so cells are kept thin under the macros' lower edge.
+set die [[ord::get_db_block] getDieArea]
+set macro_y [$die yMax]
+foreach inst [block_instances] {
+  set macro_y [expr {min($macro_y, [[$inst getBBox] yMin])}]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set band_top [expr {double($macro_y) / $dbu}]
+set mouth [create_blockage -region [list 0 [expr {$band_top - $mouth_band}] [expr {[$die xMax] / double($dbu)}] $band_top] \
+  -max_density $mouth_density]
+
 # first placement, for the chain order only
 global_placement -density $placement_density -skip_routability
 
 scan_stitch_chains $scan_chains scan_in scan_out
 
 global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+
+# the taps under the band would fail the legality check, so the band goes once spread
+odb::dbBlockage_destroy $mouth
 detailed_placement
 check_placement -verbose
 
 # timing at the slow corner
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
 check_constrained_endpoints $stage_dir/unconstrained.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $stage_dir/timing.rpt

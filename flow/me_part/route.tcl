@@ -14,6 +14,7 @@ report_overflow $stage_dir/congestion.rpt $stage_dir/overflow.txt
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -digits 1 > $stage_dir/timing.rpt
+report_worst_slack -max -digits 1
 report_wns -digits 1
 report_tns -digits 1
 

@@ -26,7 +26,7 @@ if {![info exists lef_only]} {
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set target_utilization 0.55
-set placement_growth 0.05
+set placement_growth 0.01
 set pin_channel 3.0
 set row_halo 1.08
 
@@ -36,6 +36,8 @@ set scan_exclude {}
 
 # placement
 set placement_density 0.72
+set mouth_band 5.0
+set mouth_density 50
 
 # routing
 set signal_layers M2-M6
