@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $netlist
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# partitions by index
+set parts {}
+foreach inst [block_instances] {
+  if {[[$inst getMaster] getName] ne "me_part" || ![regexp {u_part(\d+)$} [$inst getName] -> index]} {
+    error "unexpected block [$inst getName]"
+  }
+  lappend parts [list $index $inst]
+}
+set parts [lsort -integer -index 0 $parts]
+if {[llength $parts] != 8} {
+  error "expected 8 partitions, found [llength $parts]"
+}
+
+# outline
+# Four columns of two partitions stand east of the interface strip, the upper row
+# as drawn and the lower row mirrored, so that both pin edges face the spine.
+# Column origins are on the M5 pitch, which puts the partitions' pins on the top's tracks.
+set part_master [$db findMaster me_part]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+set site [[$db findMaster $tap_master] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
+set first_x [expr {$m5_pitch * ceil($strip_width / $m5_pitch)}]
+set column_pitch [expr {$m5_pitch * floor(($part_width + $column_channel) / $m5_pitch)}]
+set die_width [expr {$site_width * ceil(($first_x + 3 * $column_pitch + $part_width) / $site_width)}]
+set die_height [expr {$row_height * ceil((2 * $part_height + $spine_width) / $row_height)}]
+puts [format "die %.2f x %.2f um, partitions %.2f x %.2f um, channels %.2f um, spine %.2f um" \
+  $die_width $die_height $part_width $part_height [expr {$column_pitch - $part_width}] \
+  [expr {$die_height - 2 * $part_height}]]
+
+initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# partitions, u_part(2k) above the spine and u_part(2k+1) below it in column k
+foreach entry $parts {
+  lassign $entry index inst
+  set x [expr {$first_x + ($index / 2) * $column_pitch}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $part_height}]] \
+      -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# taps
+# The channels between columns are too narrow for tapped rows and are left without
+# rows, so the top's cells stand in the strip and the spine.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 0.5 -halo_width_y 0.54 -row_min_width 14
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M9 straps of each supply lie 80 um apart under the bump rows
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 80.0 -offset 20.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' supply pins are their M6 straps, reached from the M7 straps above.
+define_pdn_grid -name partitions -macro -cells {me_part} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# pins
+# The fetch streams leave the strip's south end and the results its north end, on
+# every track of M5 and M7, since about 410 stream pins share 20 um.
+set south_pins {}
+set north_pins {}
+set west_pins {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[string match ref_* $name] || [string match cur_* $name]} {
+    lappend south_pins $name
+  } elseif {[string match md_* $name]} {
+    lappend north_pins $name
+  } else {
+    lappend west_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:0-$first_x
+set_io_pin_constraint -pin_names $north_pins -region top:0-$first_x
+set_io_pin_constraint -pin_names $west_pins -region left:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# scan flops
+set swapped [scan_swap_flops scan_en $scan_exclude]
+puts "scan flops: $swapped"
+global_connect
+
+save_stage $build_dir/floorplan $design

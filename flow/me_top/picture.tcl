@@ -1,0 +1,12 @@
+set lef_only 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage_dir $build_dir/route
+read_def $stage_dir/$design.def
+
+save_image -width 1600 $stage_dir/$design.png
+
+# the heat map is filled only once the first image has been drawn
+gui::dump_heatmap Placement $stage_dir/density.csv
+save_image -width 1600 -display_option {{Heat Maps/Placement Density} true} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $stage_dir/density.png
