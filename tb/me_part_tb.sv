@@ -138,6 +138,8 @@ module me_part_tb;
   int command_words_since_rise;
   int current_words_since_rise;
   int reference_words_since_rise;
+  int current_rises;
+  int first_ctu_since_reset;
 
   int result_ctu;
   int result_beat;
@@ -400,8 +402,10 @@ module me_part_tb;
 
     if (fwd_cmd_request && !previous_cmd_request)
       command_words_since_rise = 0;
-    if (fwd_cur_request && !previous_cur_request)
+    if (fwd_cur_request && !previous_cur_request) begin
       current_words_since_rise = 0;
+      current_rises++;
+    end
     if (fwd_ref_request && !previous_ref_request)
       reference_words_since_rise = 0;
 
@@ -439,6 +443,11 @@ module me_part_tb;
       else if (reference_next < ctu_count) begin
         if (!command_done[reference_next])
           report($sformatf("fwd_ref_request rose before CTU %0d's command arrived", reference_next));
+
+        // the current request rises after a reset and at the end of every search
+        if (current_rises <= reference_next - first_ctu_since_reset)
+          report($sformatf("fwd_ref_request rose at cycle %0d, before the search of CTU %0d ended",
+                           cycle, reference_next - 1));
         reference_ctu = reference_next;
         reference_next++;
         reference_sent = 0;
@@ -529,6 +538,8 @@ module me_part_tb;
         stop_bench();
       end
       command_next = resumed;
+      first_ctu_since_reset = resumed;
+      current_rises = 0;
       current_next = resumed;
       reference_next = resumed;
       result_ctu = resumed;
@@ -645,6 +656,8 @@ module me_part_tb;
     command_words_since_rise = 0;
     current_words_since_rise = 0;
     reference_words_since_rise = 0;
+    current_rises = 0;
+    first_ctu_since_reset = 0;
     command_fall_due = -1;
     current_fall_due = -1;
     reference_fall_due = -1;
