@@ -1,7 +1,7 @@
 package me_pkg;
 
   // candidate columns of the SAD array, 6 to 12
-  parameter int CANDIDATE_COLUMNS = 8;
+  parameter int CANDIDATE_COLUMNS = 6;
 
   // forward-bus word kinds
   parameter logic [1:0] KIND_REFERENCE = 2'd0;
