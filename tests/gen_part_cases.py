@@ -41,6 +41,7 @@ class Ctu:
     lower_motion: tuple = None
     lower_rows: int = 48
     scatter: int = 0
+    quadrant_offsets: tuple = ()
     periodic: bool = False
     random_unclean: float = 0.0
     unclean: tuple = ()
@@ -150,6 +151,13 @@ def build_pictures(run):
             # not stopped early can find
             lower = padded(reference, x + ctu.lower_motion[0], y + ctu.lower_motion[1], 64, 64)
             block[ctu.lower_rows:] = lower[ctu.lower_rows:]
+        # each 32x32 quadrant moves on its own
+        for quadrant, offset in enumerate(ctu.quadrant_offsets):
+            top = 32 * (quadrant // 2)
+            left = 32 * (quadrant % 2)
+            block[top:top + 32, left:left + 32] = padded(
+                reference, x + left + ctu.motion[0] + offset[0],
+                y + top + ctu.motion[1] + offset[1], 32, 32)
         if ctu.scatter:
             # each 8x8 block moves on its own, so winners fall in many groups and columns
             for top in range(0, 64, 8):
@@ -313,8 +321,10 @@ def runs():
         Run("workload", 512, 192, 11, [
             Ctu(2, 1, True, motion=(-40, -12), copies=((12, 14), (60, -20)),
                 early_termination=False, qp=32, refresh=(40, 2, 16, 256)),
-            Ctu(3, 1, False, motion=(9, -3), early_termination=False, qp=32),
-            Ctu(4, 1, False, motion=(10, -2), early_termination=False, qp=32),
+            Ctu(3, 1, False, motion=(9, -3), early_termination=False, qp=32,
+                quadrant_offsets=((6, -6), (6, 2), (-3, -6), (5, -4))),
+            Ctu(4, 1, False, motion=(10, -2), early_termination=False, qp=32,
+                quadrant_offsets=((-7, -7), (7, 5), (4, 1), (7, -4))),
         ]),
         Run("group_shapes", 384, 512, 12, [
             Ctu(2, 1, True, motion=(-88, -24), copies=((88, 24), (1, -2)),
@@ -352,7 +362,8 @@ def runs():
         ]),
         Run("backpressure", 384, 192, 17, [
             Ctu(2, 1, True, motion=(-17, 6), qp=30),
-            Ctu(3, 1, False, motion=(-15, 5), qp=30),
+            Ctu(3, 1, False, motion=(-15, 5), qp=30,
+                quadrant_offsets=((-2, -5), (-1, 3), (-7, -6), (6, 1))),
         ], forward_gap_percent=40, result_stall_percent=50, random_order=True, result_pause=5000),
         Run("reset", 384, 192, 18, [
             Ctu(2, 1, True, motion=(5, 5), qp=30, stall_results=True),
