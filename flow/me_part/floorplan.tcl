@@ -9,6 +9,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # macros by kind
 set banks {}
+set current {}
+set quarter {}
+set bitmap {}
 foreach inst [block_instances] {
   set name [$inst getName]
   switch [[$inst getMaster] getName] {
