@@ -1,5 +1,6 @@
 BUILD := build
 THREADS ?= 4
+SIGNOFF_CORES ?= 6
 
 # build/ is a link, and equivalence checking runs in the real folder behind it
 REAL_BUILD = $(shell readlink -f $(BUILD))
@@ -56,7 +57,7 @@ include tools/tools.mk
 -include flow/layout.mk
 
 .PHONY: all synth synth-part synth-top eq-part eq-part-placed early-part early-top \
-	bench ci-synth ci test clean-synth
+	bench ci-synth ci test clean-synth model-test function-part function-top ci-layout
 
 all: synth
 
@@ -80,20 +81,35 @@ eq-part-placed: $(BUILD)/me_part/place/me_part.v $(BUILD)/me_part/synth/me_part.
 
 # constraints and taps before routing
 early-part: $(BUILD)/me_part/place/me_part.def
-	signoff run signoff/me_part.toml --early $<
+	signoff run signoff/me_part.toml --early $< --out $(BUILD)/signoff/early_part
 
 early-top: $(BUILD)/me_top/synth/me_top.v
-	signoff run signoff/me_top.toml --early $<
+	signoff run signoff/me_top.toml --early $< --out $(BUILD)/signoff/early_top
 
-# sources, lock and benches
-bench:
-	signoff run signoff/me_part.toml --only lock,design,bench
-	signoff run signoff/me_top.toml --only lock,design,bench
+# reference model, sources, lock, benches and mutants
+# each sign-off run has its own folder, since a run empties it first
+model-test:
+	python3 -m pytest -q model
+
+function-part:
+	signoff run signoff/me_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/function_part
+
+function-top:
+	signoff run signoff/me_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/function_top
+
+bench: function-part function-top
 
 # continuous integration
+# the benches and mutants run beside the partition's flow to global placement
 ci-synth: synth-part synth-top eq-part
 
-ci: bench ci-synth ci-place-part eq-part-placed early-part early-top
+ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest
+
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j 3 function-part function-top ci-layout
 
 test: ci
 
