@@ -1,0 +1,8 @@
+run,commit,level,stage,columns,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,std_cell_area_um2,cells,note
+synth-columns,5186207,me_part,synthesis,6,-12,,,,,8392,51445,estimate of the layout; record columns.rst
+synth-columns,5186207,me_part,synthesis,8,15,,,,,9827,60602,estimate of the layout; record columns.rst
+synth-columns,5186207,me_part,synthesis,12,0,,,,,12668,78580,estimate of the layout; record columns.rst
+place-1,e37f817,me_part,global placement,6,-40.6,-46.9,,,,,,outline 182.25 x 171.18 um; utilization 54.49%; record place-1.rst
+place-1,e37f817,me_part,global route,6,-78.4,-172.9,,154,,,,overflow at the pin channels' mouths; record place-1.rst
+place-1,e37f817,me_top,global placement,6,-347.3,-361.1,,,,,,die 777 x 352 um; port registers far from pins; record place-1.rst
+place-1,e37f817,me_top,global route,6,-410,,,1227,,,,west spine near column 0; record place-1.rst
