@@ -247,7 +247,7 @@ def generate(run, columns):
             if (previous is None or previous.band != ctu.band
                     or previous.column + 1 != ctu.column):
                 raise SystemExit(f"{run.name}: CTU ({ctu.column}, {ctu.band}) cannot refill")
-        for value, rectangles in ((False, ctu.unclean), (True, ctu.clean)):
+        for value, rectangles in ((True, ctu.clean), (False, ctu.unclean)):
             for x_first, x_last, stripe_first, stripe_last in rectangles:
                 clean[x_first:x_last + 1, stripe_first:stripe_last + 1] = value
         if ctu.random_unclean:
