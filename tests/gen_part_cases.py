@@ -358,7 +358,8 @@ def runs():
             Ctu(3, 1, False, motion=(-20, 4), refresh=(11, 1, 40, 4000), qp=30),
             Ctu(4, 1, False, motion=(12, -6), refresh=(17, 3, 0, 65535),
                 clean=((17, 27, 0, 23),), unclean=((23, 27, 0, 23),), qp=30),
-            Ctu(5, 1, False, motion=(-3, 7), refresh=(22, 0, 0, 5000), qp=30),
+            Ctu(5, 1, False, motion=(-3, 7), refresh=(22, 0, 0, 5000), clean=((23, 27, 0, 23),),
+                qp=30),
         ]),
         Run("backpressure", 384, 192, 17, [
             Ctu(2, 1, True, motion=(-17, 6), qp=30),
