@@ -53,11 +53,21 @@ me_top_BLACKBOXES := me_part
 me_top_RESETS := rst_n axil_aresetn
 me_top_CLOCKS := clk
 
+me_part_BENCH_TOP := me_part_tb
+me_part_BENCH := tb/me_part_tb.sv
+me_part_RUNS := workload group_shapes edges all_rejected early_termination refresh_penalty backpressure \
+	reset writes_during_search
+me_top_BENCH_TOP := me_top_tb
+me_top_BENCH := tb/me_top_bench_pkg.sv tb/me_top_fetch.sv tb/me_top_rate_control.sv \
+	tb/me_top_axil_master.sv tb/me_top_collector.sv tb/me_top_tb.sv
+me_top_RUNS := workload held_partition backpressure axil reset_core reset_register reset_both \
+	reset_phase bitmap_during_search
+
 include tools/tools.mk
 -include flow/layout.mk
 
 .PHONY: all synth synth-part synth-top eq-part eq-part-placed early-part early-top \
-	bench ci-synth ci test clean-synth model-test function-part function-top ci-layout
+	bench ci-synth ci test clean-synth model-test function-part function-top ci-layout sim-part sim-top
 
 all: synth
 
@@ -100,6 +110,13 @@ function-top:
 		--out $(BUILD)/signoff/function_top
 
 bench: function-part function-top
+
+# the same benches in the four-state simulator
+sim-part:
+	@$(call simulate,me_part)
+
+sim-top:
+	@$(call simulate,me_top)
 
 # continuous integration
 # the benches and mutants run beside the partition's flow to global placement
