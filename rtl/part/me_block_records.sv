@@ -41,10 +41,14 @@ module me_block_records
   logic [3:0] spacing;
   logic [2:0] band;
   logic [3:0] qdy_index;
-  logic [7:0] pred_dx;
+  logic [7:0] vector_base;
   logic [7:0] upper_dy;
-  logic [4:0] start_offset;
+  logic [4:0] column_offset [COLUMNS];
+  logic [COLUMNS-1:0] column_wrap;
   logic two_offsets;
+  logic [7:0] fine_dx [COLUMNS];
+  logic [7:0] fine_dy [COLUMNS];
+  logic [COLUMNS-1:0] fine_live;
   logic emit;
   logic [3:0] first_slot;
   logic [6:0] block;
@@ -93,9 +97,14 @@ module me_block_records
       spacing <= 4'd0;
       band <= trigger_band;
       qdy_index <= trigger_qdy;
-      pred_dx <= trigger_pred_dx;
+      vector_base <= trigger_pred_dx - 8'd8;
       upper_dy <= trigger_upper_dy;
-      start_offset <= trigger_start_offset;
+      for (int j = 0; j < COLUMNS; j++) begin
+        logic [5:0] offset;
+        offset = 6'(trigger_start_offset) + 6'(j);
+        column_wrap[j] <= offset >= 6'd17;
+        column_offset[j] <= 5'(offset >= 6'd17 ? offset - 6'd17 : offset);
+      end
       two_offsets <= trigger_two_offsets;
     end
     else if (busy) begin
@@ -152,35 +161,41 @@ module me_block_records
     end
   end
 
+  // fine vectors of the burst
+  // these settle one cycle after the trigger and the first record is taken two cycles later, which
+  // keeps the vector adders off the record path
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < COLUMNS; j++) begin
+      logic live;
+      live = !column_wrap[j] || two_offsets;
+      fine_live[j] <= live;
+      fine_dx[j] <= live ? vector_base + 8'(column_offset[j]) : 8'd0;
+      fine_dy[j] <= live ? upper_dy + 8'(column_wrap[j]) : 8'd0;
+    end
+  end
+
+  // record
   always_ff @(posedge clk) begin
     if (emit) begin
       rec_coarse <= burst_coarse;
       rec_block <= block;
       for (int j = 0; j < COLUMNS; j++) begin
         logic [6:0] candidate;
-        logic [5:0] offset;
-        logic wrap;
         logic live;
-        logic [7:0] dx;
-        logic [7:0] dy;
         candidate = 7'(COLUMNS) * 7'(pass) + 7'(j);
-        offset = 6'(start_offset) + 6'(j);
-        wrap = offset >= 6'd17;
+        live = candidate < 7'd45;
         if (burst_coarse) begin
-          live = candidate < 7'd45;
-          dx = (8'(candidate) - 8'd22) << 2;
-          dy = (8'(qdy_index) - 8'd6) << 2;
+          rec_live[j] <= live;
+          rec_dx[j] <= live ? (8'(candidate) - 8'd22) << 2 : 8'd0;
+          rec_dy[j] <= live ? (8'(qdy_index) - 8'd6) << 2 : 8'd0;
           rec_sad[j] <= {column_value[j][15:0], 4'b0000};
         end
         else begin
-          live = !wrap || two_offsets;
-          dx = pred_dx - 8'd8 + 8'(wrap ? 6'(offset - 6'd17) : offset);
-          dy = upper_dy + 8'(wrap);
+          rec_live[j] <= fine_live[j];
+          rec_dx[j] <= fine_dx[j];
+          rec_dy[j] <= fine_dy[j];
           rec_sad[j] <= column_value[j];
         end
-        rec_live[j] <= live;
-        rec_dx[j] <= live ? dx : 8'd0;
-        rec_dy[j] <= live ? dy : 8'd0;
       end
     end
   end
