@@ -20,11 +20,13 @@ rate and a penalty near the intra-refresh column to its SAD. A candidate
 whose block, with the filter margin, reaches reference that has not been
 refreshed is rejected.
 
-Figures are given at the planned eight candidate columns unless stated.
-Cell counts, cell areas, flop counts and power figures are plan estimates,
-marked (estimate), until the first synthesis and layout replace them.
-SRAM timing rests on a typical-only macro model, so slacks on SRAM paths
-are estimates too.
+The partition has six candidate columns, and figures are given at six
+unless stated. Cell counts, areas and cycle counts are measured by
+synthesis and the testbenches. Outline, die, density and power figures
+are marked (estimate) until a layout run gives them, and the run that
+gave a measured layout figure is named with it. Run records are kept in
+``runs/``. SRAM timing rests on a typical-only macro model, so slacks on
+SRAM paths are estimates too.
 
 Names
 =====
@@ -54,7 +56,8 @@ These names are fixed. The locked sign-off limits use them.
      - ``fwd_``, ``res_``, ``scan_``, and ``clk``, ``rst_n``
    * - Sizing parameter
      - ``CANDIDATE_COLUMNS`` (written C below) in package ``me_pkg``,
-       read by the RTL and the testbenches and never overridden
+       set to 6, read by the RTL and the testbenches and never
+       overridden. The requirements allow 6 to 12.
 
 Search
 ======
@@ -140,10 +143,11 @@ candidate 288 in the last group are empty and never valid.
 The groups are packed across vertical offsets. A group whose first and
 last candidates lie on different rows of the square spans two offsets, and
 column j is then on the upper offset when (C g mod 17) + j < 17, else on
-the lower offset, with dy one larger. At eight columns, 14 of the 37
-groups of a predictor span two offsets. Without this packing the 17
-offsets would need three passes of eight each, and the fine search alone
-would take 39,168 cycles.
+the lower offset, with dy one larger. At six columns, 14 of the 49 groups
+of a predictor span two offsets. Without this packing each of the 17
+offsets would need three groups of six, 51 in all, and the fine search
+would take 39,168 cycles instead of 37,800. The gain grows with the
+column count (28,584 instead of 39,168 at eight).
 
 The reference rows are read once for a group: window rows 32 + dy_up + t,
 with dy_up the upper offset and t = 0 to 63 for a one-offset group or
@@ -322,8 +326,9 @@ because the reference is padded by replicating its edge.
 During a search the search core owns the read ports of the banks, the
 current CTU and the quarter SRAM. The window loader writes those three only
 while no search runs, so a write never meets a search read. The bitmap is
-read only for its 18-word copy at CTU start and can be written at any
-other time.
+read only for its 18-word copy at CTU start. A bitmap write can be taken
+at any other time. One that reaches the head of the input buffer while the
+copy is being loaded waits there until the 18 reads are done.
 
 Partition units and pipeline
 ============================
@@ -369,7 +374,8 @@ Partition units and pipeline
        three coarse predictors.
    * - Result output
      - ``me_result_output``
-     - Sends the 44 result beats of a CTU on ``res_``.
+     - Reads the tracker's table and sends the 44 result beats of a CTU
+       on ``res_``, one every two cycles.
 
 The fine-search datapath is a fixed pipeline from the registered bank
 address to the accumulated SAD:
@@ -420,12 +426,16 @@ A partition handles each CTU in this order:
 
 #. ``fwd_cmd_request`` and ``fwd_cur_request`` rise (after reset, or when
    the previous fine search has issued its last bank read).
+   ``fwd_cmd_request`` does not rise if a command already waits.
 #. The CTU command arrives, after any bitmap writes of its transfer.
-#. ``fwd_ref_request`` rises. It asks for a refill (512 words), or the
-   whole window (2,048 words) when the command is first in band.
+#. ``fwd_ref_request`` rises once the command is held and no search runs.
+   It asks for a refill (512 words), or the whole window (2,048 words)
+   when the command is first in band.
 #. Current and reference words arrive in any interleaving.
-#. Once all 256 current words and all reference words are written, the
-   bitmap copy is loaded (18 reads) and the coarse search runs.
+#. Once all 256 current words and all reference words are written, and
+   the previous CTU's block records have left the cost unit and the
+   tracker, the bitmap copy is loaded (18 reads) and the coarse search
+   runs.
 #. The tracker gives the predictors and the fine searches run. A fine
    search starts only once the previous CTU's results have all been sent.
 #. When the last fine bank read is issued, the first step repeats for the
@@ -440,9 +450,12 @@ file, the status counters, the result merger, the clock divider and the
 reset synchronizers.
 
 One 128-bit forward bus runs east along the spine through registered
-valid/ready slices, one per spine column (about one every 200 µm) after an
-entry register. Each slice taps the two partitions of its column, and only
-the tagged partition sees ``valid``. The bus carries reference words (each
+valid/ready slices, one per spine column, so one every column pitch. Each
+slice is a two-entry skid buffer whose ready is a flop. The stream entry
+puts two registers in front of the first slice, the port's own skid
+buffer and the entry register. Each slice drives its output register to
+the two partitions of its column and to the next slice, and only the
+tagged partition sees ``valid``. The bus carries reference words (each
 256-bit ``ref_`` beat becomes two, low half first and back to back),
 current words, CTU commands and bitmap words, each with a 2-bit kind and a
 3-bit partition tag. When several are waiting, current words go first,
@@ -453,17 +466,29 @@ The rate-control decoder takes the three message types of the 32-bit link
 and width per partition and puts them into that partition's next CTU
 command, because two 4K60 streams use about 97% of the capacity and
 partitions can then be coding different pictures at once. It completes each
-CTU command with lambda and the configuration from the shadow registers,
-which take the register-domain configuration at each CTU command.
+CTU command with lambda and with the values that the configuration
+registers hold in the cycle in which it decodes the command. The command
+word register holds this copy, and the partition keeps it with the
+command, so no separate shadow registers are needed and a later register
+write changes no CTU already commanded.
 
 Results return west on one 128-bit chain with a slice at each spine
 column. The chain moves one whole CTU (44 beats) at a time. Each slice
 arbitrates round-robin per CTU between its two partitions and the stream
-from the east, and carries the 3-bit partition number with the beats. The
-merger at the west end puts the results on ``md_`` and writes the
-partition number into the header beat. The request bits of every partition
-are registered along the spine toward ``ref_request``, ``cur_request`` and
-``rc_request``.
+from the east, and carries the 3-bit partition number with the beats. A
+slice is a single register that takes a new beat only once the last one
+has left, so it passes one beat every two cycles. The partitions' result
+outputs send at the same rate, and a CTU takes 88 cycles on the chain.
+Eight partitions at about 42,000 cycles per CTU keep the chain busy for
+about 2% of the time. The merger at the west end writes the partition
+number into the header beat and puts the results on ``md_`` through a
+skid buffer.
+
+The request bits of the partitions in spine column k pass one register in
+each column from k down to 0 and then a port register. They reach
+``ref_request``, ``cur_request`` and ``rc_request`` k + 2 cycles after the
+partition's own request flop changes, and no wire between two of these
+registers is longer than a column pitch.
 
 The AXI4-Lite register file runs on ``clk_reg``. It holds the
 configuration (enable, early-termination enable, penalty distance and
@@ -474,8 +499,9 @@ Ruapehu-ME interface manual.
 Cycle budget
 ============
 
-The worst case of a CTU at eight columns has three disjoint predictors
-and no early termination:
+The worst case of a CTU has three disjoint predictors and no early
+termination. At six columns a predictor has 49 groups, 14 of them on two
+offsets:
 
 .. list-table::
    :header-rows: 1
@@ -491,25 +517,37 @@ and no early termination:
      - 18
    * - Coarse search, 13 offsets x 16 rows x 10 reads
      - 2,080
-   * - Fine search, 3 x (23 x 256 + 14 x 260)
-     - 28,584
+   * - Fine search, 3 x (35 x 256 + 14 x 260)
+     - 37,800
    * - Stage changes, pipeline fill and drain (estimate)
      - about 200
-   * - Total, against 35,000
-     - about 31,650
+   * - Total, against 46,667 (35,000 x 8 / 6)
+     - about 40,866
 
 The refill is requested only after the CTU command, and the command only
 after the last fine-search bank read of the previous CTU. A refill
 therefore never overlaps a search, and its 512 cycles are always counted.
 The first CTU of a band loads the whole window (2,048 words) instead of
-the refill and takes about 33,200 cycles.
+the refill and takes about 42,400 cycles.
+
+The partition bench's workload run (``test=workload``) measures each CTU
+from the last result beat of the one before it, or from the first command
+for the first CTU, to its own last result beat. Its longest CTU takes
+42,161 cycles at six columns (run ``columns``), which is 31,621 cycles
+scaled to eight columns, against the limit of 35,000. The run has three
+CTUs, the first of them first in its band, with early termination off.
 
 The budget assumes that the fetch unit and rate control answer each
 request at once. The forward bus is shared, but each partition uses about
-770 of its words per CTU, under a fifth of the bus for all eight together
+790 of its words per CTU, about 15% of the bus for all eight together
 (estimate), and the wait for other partitions' words is counted in the
-top's throughput. Eight partitions at 31,650 cycles carry about 278,000
-CTUs per second against the 251,000 required (8 x 1.1 GHz / 35,000).
+top's throughput. Eight partitions at 40,866 cycles carry about 215,000
+CTUs per second, or 287,000 scaled to eight columns, against the 251,000
+required (8 x 1.1 GHz / 35,000). The top bench's workload run carries 16
+CTUs, two per partition, in 48,911 cycles, which gives 359,873 CTUs per
+second, or 479,831 scaled to eight columns. Its CTUs are not all worst
+cases, so the figure shows that the shared streams and the result chain
+do not hold the partitions back rather than the worst-case rate.
 
 The cycle limit scales with the column count. The load, copy and coarse
 search do not shrink with it:
@@ -556,9 +594,10 @@ search do not shrink with it:
      - 35,973
 
 At 11 and 12 columns the first CTU of a band exceeds the scaled limit,
-by about 90 and 970 cycles once scaled to eight columns. The first synthesis
-therefore sets ``CANDIDATE_COLUMNS`` within 6 to 10, at the count whose
-cell count comes nearest 26,000 per partition.
+by about 90 and 970 cycles once scaled to eight columns, so only 6 to 10
+columns meet the cycle limit. The first synthesis put the partition at
+about twice the planned 26,000 cells at every count (see Sizes), and
+``CANDIDATE_COLUMNS`` was set to 6, the count nearest the plan.
 
 Clocks
 ======
@@ -595,10 +634,15 @@ update. Control flops have synchronous active-low resets, and datapath
 flops may have none.
 
 ``rst_n`` has a synchronizer on ``clk``, whose output is the core reset.
-It is registered along the spine to the partitions, whose ``rst_n`` is
-synchronous and registered again at the pin. ``axil_aresetn`` has a
-synchronizer on ``clk`` for the divider hold and one on ``clk_reg`` for the
-register domain. The divider is held while both synchronized resets are
+It is registered along the spine, one register per column, and column k's
+copy resets that column's forward and result slices and its two
+partitions, whose ``rst_n`` is synchronous and registered again at the
+pin. A partition in spine column k therefore enters and leaves reset
+k + 2 cycles after the top's core domain. The interface manual gives the
+resulting latencies at the ports.
+
+``axil_aresetn`` has a synchronizer on ``clk`` for the divider hold and
+one on ``clk_reg`` for the register domain. The divider is held while both synchronized resets are
 asserted. The first stage of the ``clk_reg`` synchronizer takes
 ``axil_aresetn`` forced low by the divider hold, so the register domain
 stays in reset while the hold lasts and leaves it two ``clk_reg`` edges
@@ -729,7 +773,20 @@ with 4 fF.
      - Scan shift
 
 The two reset inputs are bounded by a maximum delay of one core period and
-are not timed for hold, since they enter only synchronizers.
+are not timed for hold, since they enter only synchronizers. In ``func``
+the scan inputs are held at 0, and the top's ``scan_out`` is not timed.
+
+Every input goes to a flop at the pin, and every output leaves from one,
+except the readies of the two result streams and the constant responses
+``axil_bresp`` and ``axil_rresp``. ``md_ready`` at the top and
+``res_ready`` at the partition have no pin register. Each enters the load
+enables of an output register that has a second entry behind it (the
+merger's skid buffer at the top, the result output's beat register in
+the partition), and the ready that this stage gives upstream is a flop.
+The pin is therefore a flop input through a mux, and no path leads from
+it to another port or further upstream. It fans out to about 130 flops,
+so its path is a buffer tree and a mux, which must fit in 469 ps at the
+top (909 - 410 - 30) and in 515 ps in the partition.
 
 Floorplan
 =========
@@ -737,34 +794,51 @@ Floorplan
 Partition
 ---------
 
-A partition is about 182 x 123 µm. Its ten macro columns stand along the
-edge away from the spine: eight window banks, the current CTU, and the
-quarter window over the bitmap, each column 84 µm high. They form five
-face-to-face pairs. The fakeram signal pins are all on one long edge on
-M4, so one macro of each pair is mirrored and the pair shares one pin
-channel of about 3 µm, and the backs of neighbouring pairs abut. The
-read-data pins are at the low end of each macro edge, facing a logic strip
-of about 39 µm between the macros and the spine-facing edge. The loader,
-shifter, SAD array, cost unit and tracker sit in the strip with the
-shifter at its centre.
+The partition outline is redrawn from the area measured at the first
+synthesis to about 216 x 144 µm (1.5:1, estimate). The partition's second
+layout run is planned and will give the final figures. The first
+placement (run ``place-1``) used an outline of 182.25 x 171.18 µm, whose
+width was set by the macro pairs alone, and is superseded.
+
+The ten macro columns stand along the edge away from the spine: eight
+window banks, the current CTU, and the quarter window over the bitmap,
+each column 84 µm high. They form five face-to-face pairs. The fakeram
+signal pins are all on one long edge on M4, so one macro of each pair is
+mirrored and the pair shares one pin channel of about 3 µm. A logic column
+about 34 µm wide splits the pairs after the third, so that two bank pairs
+stand on either side of it, and the pair of the current CTU and the
+quarter window over the bitmap stands at the west end. Elsewhere the backs
+of neighbouring pairs abut. The read-data pins are at the low end of each
+macro edge, facing a logic strip of about 60 µm that runs the whole width
+between the macros and the spine-facing edge. The shifter, which takes
+512 bits from four banks and feeds every SAD column, sits below the logic
+column at the centre, and the loader, SAD array, cost unit and tracker
+fill the strip and the column around it.
 
 Pins leave the macros on M4 and run over their own macro on M5 and M6,
 which the fakeram leaves free. All partition ports are on the
-spine-facing edge. The partition routes signals on M1 to M6.
+spine-facing edge, the forward and result buses below the logic column.
+The partition routes signals on M1 to M6.
 
 Top
 ---
 
-The die is about 780 x 260 µm (3:1), with two rows of four partitions on a
-horizontal spine. Spine column k (0 to 3, west to east) holds partition
-2k in the upper row and partition 2k + 1 in the lower row, which is
-mirrored about the x axis so that every partition's pin edge faces the spine. A
-west strip of about 20 µm holds the interface logic and its pins. The
-fetch stream pins sit on the south edge at the west end, the result pins
-on the north edge at the west end, and the AXI4-Lite, rate-control,
-``reg_phase``, clock, reset and scan pins on the west edge. The spine and
-every channel between partitions are 10 µm wide. The top routes signals on
-M1 to M7, and wires cross the partitions only on M7.
+The die is about 910 x 300 µm (3:1, estimate), with two rows of four
+partitions on a horizontal spine. Spine column k (0 to 3, west to east)
+holds partition 2k in the upper row and partition 2k + 1 in the lower row,
+which is mirrored about the x axis so that every partition's pin edge
+faces the spine. A west strip of about 20 µm holds the interface logic and
+its pins. The fetch stream pins sit on the south edge at the west end, the
+result pins on the north edge at the west end, and the AXI4-Lite,
+rate-control, ``reg_phase``, clock, reset and scan pins on the west edge.
+The spine is 9.72 µm high (whole rows) and the channels between columns
+9.46 µm wide (column origins on the M5 pitch), under the 10 µm allowed.
+The channels hold no rows, so the top's own cells stand in the strip and
+the spine. The top routes signals on M1 to M7, and wires cross the
+partitions only on M7.
+
+With the first, nearly square partitions the die was 777 x 352 µm (2.2:1,
+run ``place-1``).
 
 Derivation of sizes
 -------------------
@@ -772,150 +846,145 @@ Derivation of sizes
 Macro columns and width
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A ``fakeram_256x128`` is 16.72 x 84 µm. The
-``fakeram_256x64`` (16.72 x 42 µm) over the ``fakeram7_256x32``
-(8.36 x 42 µm) makes a column of the same height. Five pairs of two
-columns and a 3 µm pin channel give a width of 5 x (2 x 16.72 + 3) =
-182.2 µm. The macros cover 13,694 µm².
+A ``fakeram_256x128`` is 16.72 x 84 µm. The ``fakeram_256x64``
+(16.72 x 42 µm) over the ``fakeram7_256x32`` (8.36 x 42 µm) makes a column
+of the same height. Five pairs of two columns and a 3 µm pin channel are
+5 x (2 x 16.72 + 3) = 182.2 µm wide (182.25 µm on the site grid). The
+macros cover 13,694 µm².
 
 Pin channel
 ~~~~~~~~~~~
 
-Each macro edge carries 267 signal pins. No signal runs
-along the channel, because every pin steps up from M4 to M5 and M6 next to
-its own macro edge and then runs over that macro toward the strip.
-Over a 16.72 µm macro, M5 gives about 348 tracks (0.048 µm pitch), less
-those under the power straps, for its 267 pins. The channel only needs room for the escapes and vias of the two
-facing edges, about 1.5 µm each.
+Each macro edge carries 267 signal pins. No signal runs along the channel,
+because every pin steps up from M4 to M5 and M6 next to its own macro edge
+and then runs over that macro toward the strip. Over a 16.72 µm macro, M5
+gives about 348 tracks (0.048 µm pitch), less those under the power
+straps, for its 267 pins. The channel only needs room for the escapes and
+vias of the two facing edges, about 1.5 µm each.
 
-Outline and strip
-~~~~~~~~~~~~~~~~~
+Outline, strip and column
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Standard-cell area after scan insertion and
-placement must stay at most 56% of the area not covered by macros in both
-releases. The kit update swaps every x1 flop and latch for its x2 version,
-one site (0.0146 µm²) larger. With 6,400 to 10,000 flops per partition
-(estimate) the ECO adds 93 to 146 µm². The first synthesis's cell area is
-not known yet. The plan takes about 4,740 µm² for about 26,000 cells
-before the ECO (estimate), so at most 4,880 µm² after it.
+Standard-cell area after scan insertion and placement must stay at most
+56% of the area not covered by macros in both releases. The cells of the
+first synthesis take 8,392 µm² (run ``columns``), and about 9,420 µm² once
+every flop is swapped for its scan twin (floorplan of run ``place-1``).
+The kit-update ECO adds no area, because no netlist holds a cell that the
+update bans (see Kit update). The outline is sized for 55%, with 1% for
+cells added by placement repair and room for the tap cells:
 
 .. code-block:: text
 
-   area outside macros  >= 4,880 / 0.56           = 8,714 µm2
-   partition area       >= 8,714 + 13,694         = 22,408 µm2
-   height               =  22,408 / 182.2         = 123.0 µm
-   logic strip          =  123.0 - 84             = 39 µm
+   area outside macros  = (9,420 x 1.01 + about 70) / 0.55  = about 17,400 µm2
+   partition area       = 17,400 + 13,694                   = about 31,100 µm2
+   width at 1.5:1       = sqrt(1.5 x 31,100)                = about 216 µm
+   height               = 31,100 / 216                      = about 144 µm
+   logic column         = 216 - 182.25                      = about 34 µm
+   logic strip          = 144 - 84                          = about 60 µm
 
-The area outside macros is then 8,717 µm². The first release may use up to
-4,735 µm² (54.3%) at the high flop count and up to 4,788 µm² (54.9%) at the
-low one, about 55%. The strip (7,106 µm²) holds almost all the cells,
-because the pin channels (1,260 µm²) and the space beside the bitmap
-(351 µm²) take few, so cells sit at about 69% locally. The outline is
-redrawn from the first synthesis, with the same rule.
+The floorplan script makes the column a whole number of half M5 strap
+pitches, so that the straps east of it stay out of the pin channels, and
+the height a whole number of rows, which moves the outline by a few µm.
+The strip (about 12,960 µm²) and the column (about 2,860 µm²) hold almost
+all the cells, because the pin channels (1,260 µm²) and the space beside
+the bitmap (351 µm²) take few, so cells sit at about 60% locally
+(estimate). In the first placement the utilization was 54.49% (run
+``place-1``).
 
 Die
 ~~~
 
-Four partition columns and three 10 µm channels span
-4 x 182.2 + 3 x 10 = 758.8 µm, and the west strip brings this to about
-780 µm. Two rows and the 10 µm spine give 2 x 123 + 10 = 256 µm, and margins at
-the north and south edges bring the height to about 260 µm, which makes
-the die 3:1. The partitions are
-about 1.5:1 because a 3:1 die of two rows of four needs that shape once
-the spine is a channel of at most 10 µm.
+Four partition columns at a pitch of about 225.5 µm span
+3 x 225.5 + 216 = about 893 µm, and the west strip brings this to about
+913 µm. Two rows and the spine give 2 x 144 + 9.72 = about 298 µm, which
+makes the die about 3.06:1 (estimate). The partitions are about 1.5:1
+because a 3:1 die of two rows of four needs that shape once the spine is a
+channel of at most 10 µm.
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
 
-The spine carries the forward bus, the result
-chain, the request bits, the core reset, ``scan_en`` and the scan chains.
-Each chain runs from the west strip through all eight partitions and back,
-so it crosses every cut twice. In 10 µm the horizontal layers give
-277 tracks on M2 (0.036 µm pitch), 208 on M4 (0.048 µm) and 156 on M6
-(0.064 µm), about 640 in all. A spine of 5 µm would give about 320 and be
-full, so the spine takes the whole 10 µm that channels are allowed. The
-vertical channels are also 10 µm. They hold the spine slices and the
-repeaters of the taps at each column boundary.
+The spine carries the forward bus, the result chain, the request bits, the
+core reset copies, ``scan_en`` and the scan chains. Each chain runs from
+the west strip through all eight partitions and back, so it crosses every
+cut twice. Each column's forward slice, result slice and request registers
+stand in the spine beside it.
 
-The demand below is the plan estimate, counted from the port lists. The
-top's global route replaces it.
+The routing demand was measured on the top's first placement (run
+``place-1``). At each cut it counts the signal nets with pins on both
+sides, against the horizontal tracks of the spine that no supply wire
+covers: 216 on M2, 202 on M4 and 133 on M6, 551 in all in 9.72 µm.
 
-.. list-table:: Spine routing demand per cut (plan estimate, to be replaced by the top's global route)
+.. list-table:: Spine routing demand per cut (run ``place-1``)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 34 16 16 17 17
 
-   * - Signals
-     - Strip to column 0
-     - Column 0 to 1
-     - Column 1 to 2
-     - Column 2 to 3
-   * - Forward bus: data, kind, tag, valid, ready
-     - 135
-     - 135
-     - 135
-     - 135
-   * - Result chain: data, last, partition, valid, ready
-     - 134
-     - 134
-     - 134
-     - 134
-   * - Request bits, three per partition east of the cut
-     - 24
-     - 18
-     - 12
-     - 6
-   * - Core reset, ``scan_en``
-     - 2
-     - 2
-     - 2
-     - 2
-   * - Scan chains, out and back
-     - 16
-     - 16
-     - 16
-     - 16
-   * - Total signal tracks
-     - 311
-     - 305
-     - 299
-     - 293
-   * - Horizontal tracks in 10 µm (M2, M4, M6)
-     - 641
-     - 641
-     - 641
-     - 641
-   * - Use
-     - 49%
-     - 48%
-     - 47%
-     - 46%
+   * - Cut
+     - x (µm)
+     - Signals
+     - Free tracks
+     - Use
+   * - West strip to column 0
+     - 20.0
+     - 335
+     - 551
+     - 61%
+   * - Column 0 to column 1
+     - 207.0
+     - 330
+     - 551
+     - 60%
+   * - Column 1 to column 2
+     - 398.7
+     - 317
+     - 551
+     - 58%
+   * - Column 2 to column 3
+     - 590.4
+     - 329
+     - 551
+     - 60%
 
-The two buses alone need about 270 tracks at every cut.
+The plan counted about 270 signals of the two buses against about 640
+tracks in 10 µm. That count left out the tracks under the M2 rails and
+the M6 straps, and the local wiring of the top's own cells in the spine,
+so the spine is about 60% full rather than about 45%. A spine of 5 µm
+would be over full, so the spine takes the whole width that channels are
+allowed. The global route of run ``place-1`` still overflowed in the west
+spine next to column 0, where the stream entry fans out (see the design
+review record). The demand is measured again on the redrawn die by the
+spine-demand check (planned).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition registers every input and
-output at its pins, so its own side of each port path is one short wire to
-a flop. The top's side is longer: the spine slice of the column drives up
-to about 100 µm to the farthest pin of either partition, and its next
-slice is about 192 µm away. The partition therefore budgets 40% of the
-period outside, 364 ps, and keeps 545 ps (515 ps after setup uncertainty)
-for the pin-to-flop path. Of the 364 ps, the slice flop's clock-to-output
-takes about 60 ps at SS (estimate), which leaves the top's last spine slice
-about 300 ps to reach the partition's pin register. The same holds for
-``res_`` outputs into the chain slices. Skew between a partition's clock
-tree and the top's is not covered by the budget and is checked by flat
-timing of the whole hierarchy.
+The partition budgets 40% of the period outside its ports, 364 ps, and
+keeps 545 ps (515 ps after setup uncertainty) for its own side. Its side
+is short. Every input but ``res_ready`` goes straight to its pin flop,
+every output leaves from a flop at the pin, and ``res_ready`` reaches only
+the load enables of the result output register (see Modes and timing).
+
+The 364 ps outside belong to the top. The last spine slice launches from
+a flop whose clock-to-output takes about 60 ps at SS (estimate), which
+leaves about 300 ps for about 200 µm of wire and a buffer to the
+partition's pin register. That distance covers the farthest pin of either
+partition of the column. The same holds in the other direction, from the
+partition's ``res_`` and request flops to the chain slice and the request
+register of the column, and for the column's copy of the core reset. Skew
+between a partition's clock tree and the top's is not part of the budget
+and is checked by flat timing of the whole hierarchy (planned).
 
 Power grid and IR drop
 ======================
 
 The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
-cross the fakeram's M4 supply stripes, and the M6 straps are the
-partition's supply pins. The top grid adds M8 and M9 straps over the whole
-die, with via stacks through M7 to the partitions' M6 straps, and is fed
-at bump sites on M9, each rail every 80 µm.
+are sparse, four on each macro pair and none in a pin channel, because
+every SRAM pin runs over its own macro on M5. They cross the fakeram's M4
+supply stripes, and the M6 straps (10.8 µm pitch) are the partition's
+supply pins. The top grid has its own rails and M5 and M6 straps where
+its cells stand, M7 straps every 21.6 µm that reach the partitions' M6
+straps, and M8 and M9 straps over the whole die. It is fed at bump sites
+on M9, each rail every 80 µm.
 
 Static IR drop is limited to 3% per rail. A partition is fed through the
 top grid, so the two drops add, and the limit is shared as 1.0% inside a
@@ -959,8 +1028,8 @@ activity:
      - 480
 
 The macros alone draw about 86 mA per partition and 690 mA for the die at
-0.7 V. The cell power is not known until the workload's activity is
-available.
+0.7 V. The cell power will come from the activity of the workload runs in
+the sign-off IR analysis, which has not been run yet.
 
 SLVT cells are at most 35% of the cells at each level.
 
@@ -973,9 +1042,10 @@ Top chain n runs through the top's own flops, then through chain n of
 ``u_part0`` to ``u_part7`` in turn, with a lockup latch (x2, since x1
 latches are banned) at each partition boundary, and ends at
 ``scan_out[n]``. Clock gates take ``scan_en`` on their test enable. A
-partition chain holds about 800 to 1,250 flops and a top chain about 7,000
-to 10,500 (estimate), so a full load takes at most about 105 µs at
-100 MHz. A scan shift simulation flushes every chain at both levels.
+partition chain holds 1,758 or 1,759 flops, and each top chain about 480
+of the top's own flops (run ``place-1``), so a top chain holds about
+14,550 flops and a full load takes about 146 µs at 100 MHz. A scan shift
+simulation flushes every chain at both levels (planned).
 
 Kit update
 ==========
@@ -992,50 +1062,93 @@ script makes a copy of the platform with two changes:
 - M1 to M4 capacitance per unit length is 10% higher, in the placement and
   routing RC and in the extraction rules
 
+Synthesis and layout repair are barred from every cell that the update
+bans, from the first netlist on. The flops are x2 or larger (scan flops
+``SDFHx2`` and up), the clock gates ``ICGx2``, the lockup latches
+``DLLx2``, and no SLVT inverted AND-OR or OR-AND cell of three or more
+inputs is used. The first release therefore holds no banned cell, and the
+ECO is expected to swap none and to add no area.
+
 The ECO on each frozen routed database swaps each banned cell for an
 allowed equivalent, legalizes with every other cell locked, reroutes the
-touched nets and repairs timing. Macros, outlines and pins stay where they
-are, and at least 90% of the unreplaced standard cells keep their
-locations. The post-ECO design signs off against the original limits, in
-its own configuration with a frozen table. The partition outline is sized
-for the ECO's growth, as derived above.
+touched nets and repairs timing under the higher capacitance. The swap
+and the banned-cell count stay in it, so that a cell that slips through
+is still caught. Macros, outlines and pins stay where they are, and at
+least 90% of the unreplaced standard cells keep their locations. The
+post-ECO design signs off against the original limits, in its own
+configuration with a frozen table. The ECO scripts and runs are
+planned.
 
 Sizes
 =====
 
+The partition was synthesized at the slow corner with RVT and LVT cells at
+three column counts (run ``columns``):
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 21 21 42
+
+   * - C
+     - Cells
+     - Flops
+     - Standard-cell area (µm²)
+   * - 6
+     - 51,445
+     - 14,070
+     - 8,392
+   * - 8
+     - 60,602
+     - 15,930
+     - 9,827
+   * - 12
+     - 78,580
+     - 19,964
+     - 12,668
+
+At every count the partition is about twice the planned 26,000 cells, so
+the count was set to six, the nearest to the plan. At eight columns the
+search core takes about 38,400 cells, of which each SAD column about
+3,000 and the shifter about 17%, the cost unit about 9,900, the 85-entry
+tracker about 7,000 and the loader about 2,600.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
 
    * - Level
-     - Cells (estimate)
+     - Cells
      - SRAMs
    * - ``me_part``
-     - about 26,000, of which 6,400 to 10,000 flops
+     - 51,445, of which 14,070 flops (planned about 26,000)
      - 11
    * - ``me_top`` own logic
-     - about 16,000
+     - about 13,900, of which about 3,850 flops, at its first synthesis
+       (planned about 16,000)
      - 0
    * - Whole block
-     - about 224,000
+     - about 425,000 (planned about 224,000)
      - 88
 
-Most of a partition is the shifter, the SAD array with its accumulators,
-and the tracker's 85-entry best table.
+The whole block misses the requirements' size of about 224,000 cells,
+because the partition does.
 
 Verification
 ============
 
 A bit-exact reference model implements the rules of this specification.
 The testbenches are written from this specification and the interface
-manual by an engineer other than the author of the RTL. The partition bench checks every
-result beat against the model and prints ``FIGURE ctu_cycles`` (the
-longest CTU of its workload) and ``FIGURE candidate_columns``. The top
-bench runs all eight partitions on a sustained wavefront workload and
-prints ``FIGURE ctus_per_second`` and ``FIGURE candidate_columns``. Both
-run in Verilator and in the four-state simulator.
+manual by an engineer other than the author of the RTL. The partition
+bench checks every result beat against the model and prints
+``FIGURE ctu_cycles`` (the longest CTU of its workload run) and
+``FIGURE candidate_columns``. The top bench runs all eight partitions on a
+sustained wavefront workload and prints ``FIGURE ctus_per_second`` and
+``FIGURE candidate_columns``. Both run in Verilator and in the four-state
+simulator. Their workload figures are given under Cycle budget.
 
-The project's own scripts cover the scan shift flush, the four-state reset
-check, flat timing of the whole hierarchy, utilization, channel widths,
-Vt mix, pin sides and the ECO location rule. The runs that cover each
-review finding are listed in the design review record.
+The project's own layout checks cover utilization, channel widths, pin
+sides, macro orientation, routing layers, Vt mix, scan chains and the
+spine routing demand, and run on every placed database. The scan shift
+flush, the four-state reset check of the netlists, flat timing of the
+whole hierarchy and the ECO location rule are planned. The runs that cover
+each review finding are listed in the design review record.
