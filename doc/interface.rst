@@ -240,9 +240,13 @@ Ports of me_top
      - Scan chain outputs, 0 in the RTL (the chains are inserted by the
        flow)
 
-The AXI4-Lite port has no ``axil_awprot`` or ``axil_arprot``. Every
-output is driven by a flop, and every input except the clock, the resets
-and the scan ports goes first into a flop.
+The AXI4-Lite port has no ``axil_awprot`` or ``axil_arprot``. No
+combinational path runs from an input to an output. Every output is
+driven by a flop, except ``axil_bresp`` and ``axil_rresp``, which are tied
+to 0. Every input except the clock, the resets and the scan ports goes
+first into a flop, except ``md_ready``, which drives the load enables of
+the ``md_`` output registers directly, so that a beat is never held back
+or sent twice by a late copy of the ready.
 
 Ports of me_part
 ================
@@ -337,9 +341,11 @@ Ports of me_part
      - ``clk``
      - Scan chain outputs, 0 in the RTL
 
-Every input and output of the partition is registered at its pin.
-``fwd_ready`` is a flop output, so the input stage is a two-entry skid
-buffer.
+Every input and output of the partition is registered at its pin, except
+``res_ready`` and the scan ports. ``fwd_ready`` is a flop output, so the
+input stage is a two-entry skid buffer behind the pin register.
+``res_ready`` drives the load enables of the ``res_`` output registers
+directly, as ``md_ready`` does at the top.
 
 Handshakes and requests
 =======================
@@ -356,9 +362,9 @@ top carries to its ports as ``rc_request[p]``, ``cur_request[p]`` and
 both levels:
 
 - each rising edge of a request bit asks for exactly one transfer
-- the partition lowers the bit when the first word of that transfer
-  reaches it, so at the top the bit falls a few cycles after the first
-  beat has crossed the port
+- the partition lowers the bit one cycle after the first word of that
+  transfer reaches its pin, so at the top the bit falls some cycles after
+  the first beat has crossed the port (see below)
 - the sender acts on rising edges only, and sends a partition words of a
   kind only within a transfer that has been requested
 - within a transfer the sender may pause at will, and transfers to
@@ -373,7 +379,7 @@ both levels:
      - One transfer
    * - ``rc_request[p]``, ``fwd_cmd_request``
      - After reset, and when the previous CTU's fine search has issued its
-       last bank read
+       last bank read, unless a CTU command already waits in the partition
      - Any number of bitmap writes for partition p, then one CTU command
        for partition p
    * - ``cur_request[p]``, ``fwd_cur_request``
@@ -381,13 +387,41 @@ both levels:
        last bank read
      - 256 current words (256 ``cur_`` beats)
    * - ``ref_request[p]``, ``fwd_ref_request``
-     - When the CTU command has been received
+     - Once the CTU command has been received and no search runs
      - 512 reference words (256 ``ref_`` beats) when the command is not
        first in band, 2,048 words (1,024 beats) when it is
 
 The reference request rises only after the CTU command, so its size is
 known from the command's first-in-band flag, and the refill never overlaps
 a search. The current CTU can be sent before the command.
+
+At the top every request bit and every forward word passes one register
+per spine column, so the latencies depend on the spine column
+k = p div 2 of partition p. Without stalls on the forward bus they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From, to
+     - ``clk`` cycles
+   * - Partition request flop to the top's request port
+     - k + 2
+   * - ``ref_`` or ``cur_`` beat at the port to its (first) word at the
+       partition pin
+     - k + 3
+   * - ``rc_`` word that gives a forward word (CTU command or bitmap data)
+       to that word at the partition pin
+     - k + 4
+   * - First ``ref_`` or ``cur_`` beat of a transfer to the fall of its
+       request bit at the port
+     - 2k + 6
+   * - First ``rc_`` word that gives a forward word to the fall of
+       ``rc_request[p]``
+     - 2k + 7
+
+A sender therefore sees a request bit high for up to 13 cycles after it
+has started the transfer, and must not take that for a new request.
 
 Fetch streams
 =============
@@ -547,8 +581,8 @@ Results
 =======
 
 A partition sends 44 beats per CTU on ``res_``, with ``res_last`` on the
-44th, and sends its CTUs in the order of their commands. Beat 0 is the
-header:
+44th, and sends its CTUs in the order of their commands. It sends at most
+one beat every two cycles. Beat 0 is the header:
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +630,9 @@ An invalid block result is all zero.
 
 On ``md_`` the results of one CTU are 44 contiguous beats with ``md_last``
 on the 44th, and the header carries the partition in [127:125]. The result
-chain moves whole CTUs, so beats of two CTUs never interleave. CTUs of one
+chain moves whole CTUs, so beats of two CTUs never interleave. Its slices
+pass one beat every two cycles, so ``md_valid`` is low in at least every
+other cycle and a CTU takes at least 88 cycles on ``md_``. CTUs of one
 partition leave in order. CTUs of different partitions leave in an order
 set by the round-robin slices of the chain, which mode decision must not
 assume.
@@ -650,17 +686,44 @@ While both resets are asserted, ``clk_reg`` runs at the ``clk`` rate and
 AXI4-Lite behaviour
 -------------------
 
-- The slave takes AW and W together: ``axil_awready`` and
-  ``axil_wready`` rise in the same cycle, once both valids are high.
+- The slave takes AW and W together. ``axil_awready`` and
+  ``axil_wready`` are one signal, high for exactly one ``clk_reg`` cycle,
+  and rise only after both valids have been seen high at one edge.
 - One write and one read are outstanding at most. A new write is not taken
   until the previous B has been taken, and a new read not until the
-  previous R has been taken.
+  previous R has been taken. Reads and writes run independently.
 - Every response is OKAY. An unmapped address reads 0 and ignores writes.
   A write to a read-only register is ignored.
 - Byte strobes are honoured on read-write registers. Bits not listed in
   the map read 0 and ignore writes.
-- Addresses are byte addresses of 32-bit words. A master must keep
-  address bits [1:0] at 0.
+- Addresses are byte addresses of 32-bit words. Address bits [1:0] are
+  not decoded, and a master must keep them at 0.
+
+Counted in ``clk_reg`` edges, from edge n at which the block first samples
+the valids of an idle channel high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - ``clk_reg`` edge
+   * - AW and W handshake (write), or AR handshake (read)
+     - n + 1
+   * - Write takes effect and ``axil_bvalid`` rises, or ``axil_rvalid``
+       rises with ``axil_rdata``
+     - n + 2
+   * - B or R handshake
+     - b, the first edge from n + 3 with the ready high
+   * - Next handshake on the same channel, at the earliest
+     - b + 2
+
+With the readies of the master held high, a channel completes one
+transaction every four ``clk_reg`` cycles. A read returns the register as
+it stands in the cycle after its AR handshake, so a read whose handshake
+falls on the same edge as a write's returns the value before the write,
+and one at a later edge the value after it. A status counter is sampled
+at the edge at which ``axil_rvalid`` rises.
 
 Register map
 ------------
@@ -730,10 +793,32 @@ domain is in reset, ``axil_awready``, ``axil_wready``, ``axil_arready``,
 ``axil_bvalid`` and ``axil_rvalid`` are low. Minimum reset lengths are
 given in the specification.
 
-Each reset input is synchronized, so the logic enters reset two (at most
-three) cycles of its clock after the input falls, and leaves it two (at
-most three) cycles after the input rises. A core reset reaches the
-partitions a few registered cycles later.
+Each reset input is synchronized, and the core reset reaches the
+partitions through one register per spine column and the partition's pin
+register. Edges below are counted from edge 0, the first edge of the
+reset's own clock that samples the input at its new level, which is the
+first or second edge after the input changes. k = p div 2 is the spine
+column of partition p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Outputs
+     - Low from edge (assertion)
+     - Active from edge (release)
+   * - ``ref_ready``, ``cur_ready``, ``rc_ready``, ``md_valid``
+     - 2
+     - 2 (``rc_ready`` only while ``CONTROL.enable`` is 1)
+   * - ``ref_request[p]``, ``cur_request[p]``, ``rc_request[p]``
+     - 2
+     - 6 + 2k (``cur_request[p]`` and ``rc_request[p]`` rise)
+   * - Partition p's ``fwd_ready``, requests and ``res_valid``
+     - 4 + k
+     - 4 + k
+   * - ``axil_`` readies and valids (``clk_reg`` edges)
+     - 2
+     - 2
 
 - **Assertion.** A beat offered in the cycle the reset input falls, or in
   the cycles before the logic enters reset, may or may not be taken. Every
@@ -748,7 +833,7 @@ partitions a few registered cycles later.
   such an edge has its beat taken as soon as the ready is high, and no beat
   offered after the reset has ended is lost. An AXI4-Lite request
   presented at the first ``clk_reg`` edge after ``axil_aresetn`` rises waits
-  for the readys and is served.
+  for the readies and is served.
 
 A core reset alone leaves the AXI4-Lite port and the configuration
 working. A register reset alone leaves the streams and results running,
@@ -771,9 +856,12 @@ Where two requests can meet on one address or resource, the outcome is:
        search runs.
    * - Bitmap write against a rejection read
      - Cannot meet. Rejection reads the copy taken at CTU start, so a write
-       during a search takes effect at the next CTU. A write that arrives
-       while the copy is being loaded may or may not be in that copy (the
-       order is free), and is in every later one.
+       during a search takes effect at the next CTU. A write that reaches
+       the partition while the copy is being loaded waits at the head of
+       its input buffer until the 18 reads are done, and is in the next
+       copy. The copy starts at a time that the ports do not show, so a
+       write sent near a CTU start may or may not be in that CTU's copy
+       (the order is free). It is in every later one.
    * - Two bitmap writes to one address
      - They are written in link order and the later one stays.
    * - Configuration write during a CTU
@@ -782,8 +870,8 @@ Where two requests can meet on one address or resource, the outcome is:
    * - Refresh update and CTU command of one partition
      - Link order. An update before the command is taken by it, an update
        after it by the next command.
-   * - AXI4-Lite write and read of one register taken in the same
-       ``clk_reg`` cycle
+   * - AXI4-Lite write and read of one register with their handshakes at
+       the same ``clk_reg`` edge
      - The read returns the value before the write.
    * - AXI4-Lite read of a status counter as it counts
      - The read returns the count before or after the event (the order is

@@ -658,7 +658,7 @@ after division starts.
    * - ``rst_n`` alone
      - Partitions, stream entry, forward bus and result chain, rate-control
        decoder with its held refresh columns, merger, status counters.
-       Readys, requests and ``md_valid`` are low.
+       Readies, requests and ``md_valid`` are low.
      - Configuration registers, the AXI4-Lite port and ``clk_reg``, which
        keeps dividing. SRAM contents are not cleared.
    * - ``axil_aresetn`` alone
