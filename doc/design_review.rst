@@ -6,12 +6,13 @@ The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. They worked concrete
 cases through it and reported each fault with its failing case. Findings
 1 to 13 come from that review. Findings 14 to 18 were found by a second
-reading of the plan. The plan was fixed for every finding, and no
-requirement was eased.
+reading of the plan, and finding 19 by the first synthesis. The plan was
+fixed for every finding, and no requirement was eased.
 
 Bench runs are named by their test argument (``test=...``) on the
-partition bench or the top bench. A layout run or check marked planned
-has not been made yet. Results are kept in the run table in ``runs/``.
+partition bench or the top bench. Synthesis and layout runs are named as
+in the run table in ``runs/``, which keeps their records. A layout run or
+check marked planned has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +96,10 @@ has not been made yet. Results are kept in the run table in ``runs/``.
        register flop, and feed the hold into the register-domain
        synchronizer, which releases two ``clk_reg`` edges after division
        starts.
-     - Top ``test=reset_both``, ``test=reset_phase``. Four-state reset
-       simulation of the top (planned).
+     - Top ``test=reset_both``, ``test=reset_phase``. The top bench's
+       check that no control output is unknown after reset, also run in
+       the four-state simulator. Four-state simulation of the netlist
+       (planned).
    * - 8
      - Ban list by name misses cells
      - ``A2O1A1O1Ixp25_ASAP7_75t_SL``, an inverted AND-OR of five inputs,
@@ -114,8 +117,12 @@ has not been made yet. Results are kept in the run table in ``runs/``.
      - Spine at most 10 µm, partitions about 1.5:1 (182 x 123 µm), one
        forward bus and one result chain, interface logic in a west strip,
        routing demand per spine cut.
-     - Channel-width check of the top floorplan in ``scripts/`` (planned).
-       Global route of the top without overflow in the spine (planned).
+     - Channel-width check of the top floorplan: spine 9.72 µm, channels
+       9.46 µm (run ``place-1``). Spine routing demand per cut, 58 to 61%
+       of 551 free tracks (run ``place-1``). Global route of the top
+       without overflow in the spine failed in run ``place-1`` (1,227
+       tracks, mostly in the west spine next to column 0) and is planned
+       again on the redrawn die.
    * - 10
      - Logic strip far denser than 56%
      - Ten macro columns with side channels leave a 30 µm strip, where the
@@ -123,16 +130,20 @@ has not been made yet. Results are kept in the run table in ``runs/``.
      - Serious
      - Face-to-face macro pairs sharing a 3 µm pin channel, pins run over
        their own macro on M5 and M6, a 39 µm strip at about 69%.
-     - Partition placement density map and global route without overflow,
-       recorded in ``runs/`` (planned)
+     - Partition global route without overflow failed in run ``place-1``
+       (154 tracks at the mouths of the pin channels, on an outline of
+       182.25 x 171.18 µm). Planned again on the redrawn outline, with its
+       density map.
    * - 11
      - Kit-update ECO raises utilization in a frozen outline
      - Each x1 sequential cell grows by one site. 6,400 to 10,000 flops add
        94 to 146 µm² and take a 56% partition to 57.1 to 57.7%.
      - Serious
      - Size the outline from the cell area after the ECO, so both releases
-       are at most 56% (about 55% before it).
-     - Utilization check on both releases (planned)
+       are at most 56% (about 55% before it). As built, no netlist holds a
+       cell that the update bans, so the ECO adds no area.
+     - Utilization check, 54.49% in run ``place-1``. On the redrawn
+       outline and on the post-ECO release (planned).
    * - 12
      - Address-to-SAD latency counted short
      - The fakeram registers its own address, so the accumulated SAD lands
@@ -194,8 +205,9 @@ has not been made yet. Results are kept in the run table in ``runs/``.
      - Fixed in the plan. ``ref_request`` rises only after the CTU command,
        which comes after the last fine-search bank read. The refill never
        overlaps a search, and its 512 cycles are always counted (about
-       31,650 cycles at eight columns).
-     - Partition ``test=workload`` (``FIGURE ctu_cycles``), top
+       31,650 cycles at eight columns, 40,866 at six).
+     - Partition ``test=workload`` (``FIGURE ctu_cycles``, 42,161 cycles
+       at six columns, 31,621 scaled to eight), top
        ``test=held_partition``
    * - 18
      - Refill size at the end of a row. Found by a second reading of the
@@ -207,6 +219,26 @@ has not been made yet. Results are kept in the run table in ``runs/``.
        CTU command, whose first-in-band flag tells the partition and the
        fetch unit whether 512 or 2,048 words follow.
      - Partition ``test=edges``, top ``test=workload``
+   * - 19
+     - Partition about twice the planned size. Found by the first
+       synthesis.
+     - At six, eight and twelve columns the partition synthesizes to
+       51,445, 60,602 and 78,580 cells (14,070, 15,930 and 19,964 flops,
+       8,392, 9,827 and 12,668 µm² of cells, slow corner, RVT and LVT),
+       against the planned 26,000 cells. No count fits the planned
+       182 x 123 µm at 56%. With the width set by the five macro pairs the
+       outline grows to 182.25 x 171.18 µm, nearly square, and the die to
+       777 x 352 µm, 2.2:1 against the required 3:1.
+     - Serious
+     - Six candidate columns, the count nearest the planned size, with the
+       cycle limit scaled to 46,667. The outline is redrawn from the
+       measured area at about 1.5:1, with a logic column between the
+       macro pairs near the centre, so that the die returns to about 3:1.
+       The requirements' size of about 26,000 cells per partition is not
+       met.
+     - Run ``columns``. Partition ``test=workload``, top
+       ``test=workload``. Utilization, channel and aspect of the redrawn
+       outline and die (planned).
 
 The review also checked these and found them sound: the window and
 quarter-window geometry and memory maps, the cycle budget at 6, 8 and 12
@@ -221,4 +253,5 @@ hierarchy, neither of which has been run yet.
 The fix of finding 17 counts the whole refill in every CTU. The first CTU
 of a band then exceeds the limit scaled to the column count at 11 and 12
 columns, so the column count is chosen within 6 to 10 (Ruapehu-ME
-specification, section Cycle budget).
+specification, section Cycle budget). The first synthesis set it to six
+(finding 19).
