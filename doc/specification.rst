@@ -817,7 +817,8 @@ fill the strip and the column around it.
 
 Pins leave the macros on M4 and run over their own macro on M5 and M6,
 which the fakeram leaves free. All partition ports are on the
-spine-facing edge, the forward and result buses below the logic column.
+spine-facing edge, and in the redrawn outline the forward and result
+buses leave below the logic column (planned).
 The partition routes signals on M1 to M6.
 
 Top
@@ -908,7 +909,7 @@ The spine carries the forward bus, the result chain, the request bits, the
 core reset copies, ``scan_en`` and the scan chains. Each chain runs from
 the west strip through all eight partitions and back, so it crosses every
 cut twice. Each column's forward slice, result slice and request registers
-stand in the spine beside it.
+are placed in the spine.
 
 The routing demand was measured on the top's first placement (run
 ``place-1``). At each cut it counts the signal nets with pins on both
