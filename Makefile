@@ -106,7 +106,7 @@ function-part:
 		--out $(BUILD)/signoff/function_part
 
 function-top:
-	signoff run signoff/me_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	signoff run signoff/me_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff/function_top
 
 bench: function-part function-top

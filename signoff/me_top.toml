@@ -45,67 +45,3 @@ workload = "test=workload"
 [[mutants.keep]]
 module = "me_part"
 reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_fwd_input"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_window_loader"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_quarter_former"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_ctu_control"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_cost_unit"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_best_tracker"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_result_output"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_search_core"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_search_sequencer"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_bank_shifter"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_sad_array"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_sad_column"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_block_records"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_sram_256x128"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_sram_256x64"
-reason = "inside the hardened partition, whose own bench judges its mutants"
-
-[[mutants.keep]]
-module = "me_sram_256x32"
-reason = "inside the hardened partition, whose own bench judges its mutants"
