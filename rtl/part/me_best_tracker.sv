@@ -163,9 +163,29 @@ module me_best_tracker
 
   logic [6:0]  lookup_block;
   logic        write_match;
+  logic        table_valid;
+  logic [20:0] table_cost;
+  logic [7:0]  table_dx;
+  logic [7:0]  table_dy;
 
   assign lookup_block = read_enable ? read_block : fine_block;
   assign write_match = write_present & (write_block == fine_block);
+
+  // table read as an and-or of the entries, so an index past the last block reads zero
+  always_comb begin
+    table_valid = 1'b0;
+    table_cost = '0;
+    table_dx = '0;
+    table_dy = '0;
+    for (int block = 0; block < BLOCK_COUNT; block++) begin
+      logic hit;
+      hit = lookup_block == 7'(block);
+      table_valid = table_valid | (hit & entry_valid[block]);
+      table_cost = table_cost | ({21{hit}} & entry_cost[block]);
+      table_dx = table_dx | ({8{hit}} & entry_dx[block]);
+      table_dy = table_dy | ({8{hit}} & entry_dy[block]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     compare_block <= fine_block;
@@ -180,10 +200,10 @@ module me_best_tracker
       looked_dy <= decided_dy;
     end
     else begin
-      looked_valid <= entry_valid[lookup_block];
-      looked_cost <= entry_cost[lookup_block];
-      looked_dx <= entry_dx[lookup_block];
-      looked_dy <= entry_dy[lookup_block];
+      looked_valid <= table_valid;
+      looked_cost <= table_cost;
+      looked_dx <= table_dx;
+      looked_dy <= table_dy;
     end
     if (!rst_n) begin
       compare_present <= 1'b0;

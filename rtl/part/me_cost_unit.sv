@@ -388,6 +388,8 @@ module me_cost_unit
   logic [7:0]           queue_dy [QUEUE_DEPTH];
   logic [COUNT_BITS-1:0] queue_count;
   logic [SERIAL_BITS-1:0] serial_column;
+  logic [20:0]          serial_cost;
+  logic                 serial_ok;
   logic                 queue_push;
   logic                 queue_pop;
   logic [COUNT_BITS-1:0] queue_slot;
@@ -414,8 +416,20 @@ module me_cost_unit
     end
   end
 
+  // column select with every index in range, since serial_column is wider than the column count
+  always_comb begin
+    serial_cost = '0;
+    serial_ok = 1'b0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (serial_column == SERIAL_BITS'(column)) begin
+        serial_cost = queue_cost[0][column];
+        serial_ok = queue_ok[0][column];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    coarse_cost <= queue_cost[0][serial_column];
+    coarse_cost <= serial_cost;
     coarse_dx <= queue_dx[0] + 8'({serial_column, 2'b00});
     coarse_dy <= queue_dy[0];
     if (!rst_n) begin
@@ -425,7 +439,7 @@ module me_cost_unit
     end
     else begin
       queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop);
-      coarse_valid <= (queue_count != '0) & queue_ok[0][serial_column];
+      coarse_valid <= (queue_count != '0) & serial_ok;
       if (queue_pop) begin
         serial_column <= '0;
       end
