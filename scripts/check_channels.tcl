@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] checks.tcl]
 set block [load_layout]
 set widest [setting CHANNEL_MAX]
 set narrowest [setting CHANNEL_MIN 0]
+# a gap at least this wide between two blocks holds rows of cells, and is no channel
+set logic_column [setting LOGIC_COLUMN_MIN 0]
 
 proc pin_edge_position {inst} {
   set box [$inst getBBox]
@@ -39,6 +41,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
 # nearest column east and north of each column, where their spans overlap
 set failures {}
 set gaps {}
+set logic_columns {}
 foreach column $columns {
   lassign $column edge x0 y0 x1 y1 names
   set east {}
@@ -69,6 +72,10 @@ foreach column $columns {
     }
     lassign [lindex [lsort -integer -index 0 $neighbours] 0] gap name
     set gap [microns $gap]
+    if {$logic_column > 0 && $gap >= $logic_column} {
+      lappend logic_columns [format "%.3f" $gap]
+      continue
+    }
     lappend gaps $gap
     if {$gap > $widest || ($gap > 0 && $gap < $narrowest)} {
       lappend failures [format "%.3f um from %s to %s (%s)" $gap [lindex $names 0] $name $direction]
@@ -82,4 +89,7 @@ if {[llength $gaps] == 0} {
 }
 set summary [format "%d columns, %d channels, widest %.3f um, allowed 0 or %s to %s um" \
   [llength $columns] [llength $gaps] [tcl::mathfunc::max {*}$gaps] $narrowest $widest]
+if {[llength $logic_columns] > 0} {
+  append summary ", logic columns of [join $logic_columns {, }] um"
+}
 verdict channels $failures $summary

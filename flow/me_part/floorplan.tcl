@@ -56,15 +56,18 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The width is set by five face-to-face macro pairs and the height by the cell area,
-# in whole rows.
+# Five face-to-face macro pairs stand along the north edge, and a logic column splits
+# them after the third pair, so that the eight banks lie two pairs to either side of the
+# shifter. The column is a whole number of half strap pitches wide, which keeps the M5
+# straps out of the pin channels east of it. The width comes from the aspect ratio and
+# the height from the cell area at the target utilization, in whole rows.
 set macro_width [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu)}]
 set macro_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $macro_width + $pin_channel}]
+set strap_pitch [expr {$pair_width / 4}]
 set site [[$db findMaster $tap_master] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {$site_width * ceil(5 * $pair_width / $site_width)}]
 set macro_area 0.0
 foreach inst [block_instances] {
   set master [$inst getMaster]
@@ -72,15 +75,29 @@ foreach inst [block_instances] {
 }
 set tap [$db findMaster $tap_master]
 set tap_cell_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set core_height [expr {$macro_height + 2.16}]
+
+# Taps alternate between rows, so a row holds one every two tap distances and one at
+# each end.
+set tap_area 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set strip_rows [expr {($core_height - $macro_height - $row_halo) / $row_height}]
-  set tap_area [expr {$strip_rows * (ceil($core_width / $tap_distance) + 2) * $tap_cell_area}]
   set free_area [expr {($cell_area * (1 + $placement_growth) + $tap_area) / $target_utilization}]
-  set core_height [expr {$row_height * ceil(($free_area + $macro_area) / $core_width / $row_height)}]
+  set total_area [expr {$free_area + $macro_area}]
+  set steps [expr {round((sqrt($aspect_ratio * $total_area) - 5 * $pair_width) / ($strap_pitch / 2))}]
+  set column_width [expr {$steps * $strap_pitch / 2}]
+  set core_width [expr {$site_width * ceil((5 * $pair_width + $column_width) / $site_width)}]
+  set core_height [expr {$row_height * ceil($total_area / $core_width / $row_height)}]
+  set strip_rows [expr {floor(($core_height - $macro_height - $row_halo) / $row_height)}]
+  set column_rows [expr {floor($macro_height / $row_height)}]
+  set taps [expr {$strip_rows * (ceil($core_width / (2 * $tap_distance)) + 2)
+    + $column_rows * (ceil($column_width / (2 * $tap_distance)) + 2)}]
+  set tap_area [expr {$taps * $tap_cell_area}]
 }
-puts [format "cell area %.0f um2 with scan, outline %.2f x %.2f um, logic strip %.2f um" \
-  $cell_area $core_width $core_height [expr {$core_height - $macro_height}]]
+if {$column_width < 14} {
+  error [format "logic column of %.2f um is too narrow for tapped rows" $column_width]
+}
+puts [format "cell area %.0f um2 with scan, outline %.2f x %.2f um (%.2f:1), logic strip %.2f um, logic column %.2f um" \
+  $cell_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {$core_height - $macro_height}] $column_width]
 
 initialize_floorplan -site [$site getName] -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
@@ -90,25 +107,39 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The fakeram has its pins on the left edge, so the west macro of each pair is
 # mirrored and both face the shared pin channel. Read data sits low on that edge,
 # next to the logic strip.
+# The quarter window over the bitmap is the west macro of the first pair, so that the
+# space beside the narrow bitmap opens onto the die's west edge, not onto a channel.
 # The macros sit on the M4 pitch, so that their pins lie on the tracks, and up to
 # one pitch below the north edge.
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set macro_y [expr {$m4_pitch * floor(($core_height - $macro_height) / $m4_pitch)}]
 set half_y [expr {$macro_y + $macro_height / 2}]
-set columns [concat [lrange $bank_order 0 3] $current [list [list $quarter $bitmap]] [lrange $bank_order 4 7]]
-for {set pair 0} {$pair < 5} {incr pair} {
-  set west [lindex $columns [expr {2 * $pair}]]
-  set east [lindex $columns [expr {2 * $pair + 1}]]
-  set west_x [expr {$pair * $pair_width}]
-  set east_x [expr {$west_x + $macro_width + $pin_channel}]
-  place_macro -macro_name [$west getName] -location [list $west_x $macro_y] -orientation MY -exact
-  if {[llength $east] == 2} {
-    lassign $east top bottom
-    place_macro -macro_name [$top getName] -location [list $east_x $half_y] -orientation R0 -exact
-    place_macro -macro_name [$bottom getName] -location [list $east_x $macro_y] -orientation R0 -exact
+
+# a column of one macro, or of two stacked, with the lower one against the pin edge
+proc place_macro_column {column x orient} {
+  global macro_width macro_y half_y dbu
+  if {[llength $column] == 2} {
+    lassign $column upper lower
+    set lower_width [expr {[[$lower getMaster] getWidth] / double($dbu)}]
+    set lower_x [expr {$orient eq "MY" ? $x + $macro_width - $lower_width : $x}]
+    place_macro -macro_name [$upper getName] -location [list $x $half_y] -orientation $orient -exact
+    place_macro -macro_name [$lower getName] -location [list $lower_x $macro_y] -orientation $orient -exact
   } else {
-    place_macro -macro_name [$east getName] -location [list $east_x $macro_y] -orientation R0 -exact
+    place_macro -macro_name [$column getName] -location [list $x $macro_y] -orientation $orient -exact
   }
+}
+
+set pairs [list [list [list $quarter $bitmap] $current] \
+  [lrange $bank_order 0 1] [lrange $bank_order 2 3] [lrange $bank_order 4 5] [lrange $bank_order 6 7]]
+set x 0.0
+for {set pair 0} {$pair < 5} {incr pair} {
+  if {$pair == $column_after_pair} {
+    set x [expr {$x + $column_width}]
+  }
+  lassign [lindex $pairs $pair] west east
+  place_macro_column $west $x MY
+  place_macro_column $east [expr {$x + $macro_width + $pin_channel}] R0
+  set x [expr {$x + $pair_width}]
 }
 foreach inst [block_instances] {
   $inst setPlacementStatus FIRM
@@ -129,7 +160,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Straps are kept sparse on M5 because every SRAM pin is carried to the logic
 # strip over its own macro on that layer. Four straps fall on each pair and
 # none in a pin channel.
-set strap_pitch [expr {$pair_width / 4}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -145,20 +175,48 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # pins on the spine edge
-set edge_pins {}
-foreach port [$block getBTerms] {
-  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} {
-    lappend edge_pins [$port getName]
+# The forward and result buses leave in bit order under the logic column, one data bit
+# of each side by side. The loader then reaches the SRAMs at both ends over half the
+# width, and the top's spine slices reach both partitions of a column with short
+# vertical wires. Chain n's scan pins sit over the n-th eighth of the width, where its
+# flops are stitched, on tracks between the bus pins.
+set edge_pins {fwd_valid fwd_ready fwd_kind[0] fwd_kind[1] fwd_ref_request fwd_cur_request fwd_cmd_request}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend edge_pins "fwd_data\[$bit\]" "res_data\[$bit\]"
+  if {$bit == 63} {
+    lappend edge_pins clk rst_n scan_en
   }
 }
-set_io_pin_constraint -pin_names $edge_pins -region bottom:*
+lappend edge_pins res_valid res_ready res_last
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] eq "SIGNAL" && [$port getName] ni [concat $edge_pins $scan_pins]} {
+    error "port [$port getName] has no place on the edge"
+  }
+}
+
+set m5 [[ord::get_db_tech] findLayer M5]
+set tracks [[$block findTrackGrid $m5] getGridX]
+set pin_pitch [expr {$pin_pitch_tracks * [$m5 getPitch]}]
+set centre [expr {round(($column_after_pair * $pair_width + $column_width / 2) * $dbu)}]
+set first [lsearch -sorted -integer -bisect $tracks [expr {$centre - [llength $edge_pins] * $pin_pitch / 2}]]
+for {set index 0} {$index < [llength $edge_pins]} {incr index} {
+  set track [lindex $tracks [expr {$first + $index * $pin_pitch_tracks}]]
+  place_pin -pin_name [lindex $edge_pins $index] -layer M5 -location [list [expr {double($track) / $dbu}] 0] \
+    -force_to_die_boundary
+}
 set chain_width [expr {$core_width / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set x0 [expr {$chain * $chain_width}]
-  set x1 [expr {$x0 + $chain_width}]
-  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -region bottom:$x0-$x1
+  set centre [expr {round(($chain + 0.5) * $chain_width * $dbu)}]
+  set index [lsearch -sorted -integer -bisect $tracks $centre]
+  set index [expr {$index - ($index - $first) % $pin_pitch_tracks + $pin_pitch_tracks / 2}]
+  foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] offset {0 1} {
+    set track [lindex $tracks [expr {$index + $offset * $pin_pitch_tracks}]]
+    place_pin -pin_name $pin -layer M5 -location [list [expr {double($track) / $dbu}] 0] -force_to_die_boundary
+  }
 }
-place_pins -hor_layers M4 -ver_layers M5
 
 # scan flops
 set swapped [scan_swap_flops scan_en $scan_exclude]

@@ -27,6 +27,13 @@ global_placement -density $placement_density -skip_routability
 
 scan_stitch_chains $scan_chains scan_in scan_out
 
+# Each bit of write data goes to the same pin of all nine window and current-CTU SRAMs,
+# and is kept as one net, so that it crosses the macros as one M6 trunk. Timing repair
+# would split it into a buffer chain per pin channel and overfill M6 over the macros.
+set write_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name =~ wd_in*"]]
+set_dont_touch $write_nets
+puts "write data nets kept whole: [llength $write_nets]"
+
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design

@@ -27,8 +27,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set target_utilization 0.55
 set placement_growth 0.01
+set aspect_ratio 1.5
 set pin_channel 3.0
 set row_halo 1.08
+set column_after_pair 3
+set pin_pitch_tracks 4
 
 # scan
 set scan_chains 8
