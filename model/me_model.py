@@ -1,7 +1,9 @@
 """Bit-exact reference model of one me_part search partition.
 
-The model is functional: it gives every result that the partition reports for
-a CTU, in the order and format of the result stream, but no cycle counts.
+The model gives every result that the partition reports for a CTU, in the
+order and format of the result stream, and the cycles of its search schedule
+(coarse search and fine groups). Pipeline latencies and load times are not
+modelled.
 """
 
 from dataclasses import dataclass, field
@@ -30,6 +32,9 @@ SQUARE = 2 * FINE_RANGE + 1
 FINE_CANDIDATES = SQUARE * SQUARE
 BANDS = CTU_SIZE // 8
 MAX_PREDICTORS = 3
+BAND_CYCLES = 32
+LOWER_OFFSET_CYCLES = 4
+COARSE_CYCLES = 13 * 16 * 10
 
 BLOCK_COUNT = 85
 RESULT_BEATS = 44
@@ -166,6 +171,12 @@ class GroupRecord:
     group: int
     bands: int
     candidates: int
+    two_offsets: bool = False
+
+    @property
+    def cycles(self):
+        """Bank reads of the group: 32 per band, and one more row for a lower offset."""
+        return BAND_CYCLES * self.bands + (LOWER_OFFSET_CYCLES if self.two_offsets else 0)
 
 
 @dataclass
@@ -180,6 +191,11 @@ class CtuResult:
     fine_order: list
     blocks: list
     groups: list = field(default_factory=list)
+
+    @property
+    def search_cycles(self):
+        """Coarse search and fine groups as the schedule gives them, without latencies."""
+        return COARSE_CYCLES + sum(group.cycles for group in self.groups)
 
     @property
     def no_valid_vector(self):
@@ -418,7 +434,8 @@ class Partition:
                     if all(partial64[index][band] > best64 for index in members):
                         bands = band + 2
                         break
-            groups.append(GroupRecord(number, group, bands, len(members)))
+            two_offsets = members[0] // SQUARE != members[-1] // SQUARE
+            groups.append(GroupRecord(number, group, bands, len(members), two_offsets))
 
             vectors = [
                 (predictor.dx - FINE_RANGE + index % SQUARE,

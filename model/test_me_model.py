@@ -310,3 +310,35 @@ def test_candidate_column_range():
         Partition(13)
     assert me_model.fine_groups(8) == 37
     assert me_model.fine_groups(12) == 25
+
+
+@pytest.mark.parametrize("columns, two_offset_groups", [(6, 14), (8, 14), (10, 15), (11, 15), (12, 15)])
+def test_schedule_without_early_termination(columns, two_offset_groups):
+    reference, current = textured_pictures(6, (21, -5))
+    partition = clean_partition(columns, picture_columns=24)
+    command = CtuCommand(column=2, first_in_band=True, qp=26, picture_columns=24,
+                         early_termination=False)
+    result = partition.search_pictures(reference, current, command, band=1)
+    groups = -(-289 // columns)
+    assert len(result.predictors) == 3
+    assert sum(group.two_offsets for group in result.groups) == 3 * two_offset_groups
+    fine = 3 * ((groups - two_offset_groups) * 256 + two_offset_groups * 260)
+    assert result.search_cycles == 2080 + fine
+    if columns == 8:
+        assert fine == 28584
+
+
+def test_group_lengths():
+    # a two-offset group stopped after band 3 reads 32 rows and one more for the lower offset
+    assert me_model.GroupRecord(0, 2, 4, 6, True).cycles == 4 * 32 + 4
+    assert me_model.GroupRecord(0, 0, 2, 6, False).cycles == 64
+    assert me_model.GroupRecord(0, 48, 8, 1, False).cycles == 256
+
+    # the last group at six columns holds candidate 288 alone, on one offset
+    reference, current = textured_pictures(6, (21, -5))
+    partition = clean_partition(6, picture_columns=24)
+    command = CtuCommand(column=2, first_in_band=True, qp=26, picture_columns=24)
+    result = partition.search_pictures(reference, current, command, band=1)
+    last = result.groups[48]
+    assert (last.group, last.candidates, last.two_offsets) == (48, 1, False)
+    assert result.search_cycles == 2080 + sum(group.cycles for group in result.groups)
