@@ -18,6 +18,7 @@ module me_part_tb;
   localparam int DRAIN_CYCLES = 200;
   localparam int MAX_REPORTS = 40;
   localparam int REQUEST_FALL_CYCLES = 8;
+  localparam int COARSE_CYCLES = 13 * 16 * 10;
 
   // the longest stretch without a transfer is one fine search
   localparam int QUIET_CYCLES = 40000 * 8 / CANDIDATE_COLUMNS;
@@ -67,7 +68,7 @@ module me_part_tb;
   );
 
   // stimulus and expected results
-  logic [63:0] control [0:MAX_CTUS];
+  logic [95:0] control [0:MAX_CTUS];
   logic [131:0] command_words [0:MAX_COMMAND_WORDS-1];
   logic [127:0] current_words [0:MAX_CURRENT_WORDS-1];
   logic [127:0] reference_words [0:MAX_REFERENCE_WORDS-1];
@@ -90,6 +91,7 @@ module me_part_tb;
   bit aborted [MAX_CTUS];
   bit current_ahead_of [MAX_CTUS];
   int reset_after_reference [MAX_CTUS];
+  int search_cycles [MAX_CTUS];
 
   // bench state
   int cycle;
@@ -148,6 +150,10 @@ module me_part_tb;
   int first_command_cycle;
   int last_beat_cycle [MAX_CTUS];
   int finished_cycle;
+  int timed_ctu;
+  int search_latency;
+  int latency_ctu;
+  int searches_timed;
   bit result_stalled;
   logic [127:0] stalled_data;
   logic stalled_last;
@@ -171,6 +177,7 @@ module me_part_tb;
 
   task automatic stop_bench();
     $display("%0d result beats checked in %0d cycles", beats_checked, cycle);
+    $display("%0d searches held to the schedule", searches_timed);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -282,6 +289,7 @@ module me_part_tb;
       aborted[ctu] = control[ctu + 1][50];
       current_ahead_of[ctu] = control[ctu + 1][51];
       reset_after_reference[ctu] = int'(control[ctu + 1][63:52]);
+      search_cycles[ctu] = int'(control[ctu + 1][95:64]);
       command_offset[ctu] = command_total;
       reference_offset[ctu] = reference_total;
       command_total += command_count[ctu];
@@ -467,6 +475,46 @@ module me_part_tb;
     return due;
   endfunction
 
+  // search time against the schedule
+  // A search ends at the rise of the current request after the CTU's loads (the command
+  // request rises with it unless the next command came during the search). It takes the
+  // schedule's coarse and fine cycles plus a latency that the specification leaves open, so
+  // the latency is measured on the run's first CTU with a fine search and later CTUs must
+  // match it. A CTU without predictors, or whose fine search waits for the previous CTU's
+  // results, is not compared.
+  task automatic time_search(input bit command_rise, input bit current_rise);
+    int latency;
+    bit comparable;
+    if (timed_ctu >= ctu_count || loads_done_cycle[timed_ctu] < 0)
+      return;
+    if (command_rise && !current_rise)
+      report($sformatf("fwd_cmd_request rose at cycle %0d without fwd_cur_request, after CTU %0d's loads",
+                       cycle, timed_ctu));
+    if (!current_rise)
+      return;
+
+    latency = cycle - loads_done_cycle[timed_ctu] - search_cycles[timed_ctu];
+    comparable = search_cycles[timed_ctu] > COARSE_CYCLES
+                 && (timed_ctu == first_ctu_since_reset
+                     || (last_beat_cycle[timed_ctu - 1] >= 0
+                         && last_beat_cycle[timed_ctu - 1] < loads_done_cycle[timed_ctu]));
+    if (comparable && search_latency < 0) begin
+      search_latency = latency;
+      latency_ctu = timed_ctu;
+      $display("CTU %0d: search ended %0d cycles after its loads, %0d in the schedule and %0d of latency",
+               timed_ctu, cycle - loads_done_cycle[timed_ctu], search_cycles[timed_ctu], latency);
+    end
+    else if (comparable) begin
+      searches_timed++;
+      if (latency != search_latency)
+        report($sformatf("CTU %0d: search ended %0d cycles after its loads, expected %0d (schedule %0d, latency %0d as on CTU %0d)",
+                         timed_ctu, cycle - loads_done_cycle[timed_ctu],
+                         search_cycles[timed_ctu] + search_latency, search_cycles[timed_ctu],
+                         search_latency, latency_ctu));
+    end
+    timed_ctu++;
+  endtask
+
   // the fixed order is the top's; the shuffled order sends the command
   // transfer first, so the current request must wait through it, and mixes
   // current and reference words at random
@@ -539,6 +587,7 @@ module me_part_tb;
       end
       command_next = resumed;
       first_ctu_since_reset = resumed;
+      timed_ctu = resumed;
       current_rises = 0;
       current_next = resumed;
       reference_next = resumed;
@@ -663,6 +712,10 @@ module me_part_tb;
     reference_fall_due = -1;
     first_command_cycle = -1;
     finished_cycle = -1;
+    timed_ctu = 0;
+    search_latency = -1;
+    latency_ctu = -1;
+    searches_timed = 0;
     result_stalled = 1'b0;
     stalled_data = '0;
     stalled_last = 1'b0;
@@ -706,6 +759,8 @@ module me_part_tb;
         command_fall_due = check_fall("fwd_cmd_request", fwd_cmd_request, command_fall_due);
         current_fall_due = check_fall("fwd_cur_request", fwd_cur_request, current_fall_due);
         reference_fall_due = check_fall("fwd_ref_request", fwd_ref_request, reference_fall_due);
+        time_search(fwd_cmd_request === 1'b1 && !previous_cmd_request,
+                    fwd_cur_request === 1'b1 && !previous_cur_request);
         follow_requests();
 
         // an unrequested command during the previous CTU's search
