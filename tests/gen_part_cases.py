@@ -217,7 +217,7 @@ def current_words(block):
             for row in range(64) for segment in range(4)]
 
 
-def control_word(ctu, command_count, reference_count):
+def control_word(ctu, command_count, reference_count, search_cycles):
     return (
         command_count
         | reference_count << 16
@@ -227,6 +227,7 @@ def control_word(ctu, command_count, reference_count):
         | int(ctu.aborted) << 50
         | int(ctu.current_ahead) << 51
         | ctu.reset_after_reference << 52
+        | search_cycles << 64
     )
 
 
@@ -276,9 +277,8 @@ def generate(run, columns):
         words = reference_words(window, ctu.first_in_band)
         references.extend(words)
         currents.extend(current_words(block))
-        control.append(control_word(ctu, len(stream), len(words)))
-
         result = partition.search(window, block, command)
+        control.append(control_word(ctu, len(stream), len(words), result.search_cycles))
         expected.extend(result.beats())
         summary.append(describe(ctu, result, len(writes)))
         previous = ctu
@@ -294,7 +294,8 @@ def describe(ctu, result, writes):
     stopped = ", ".join(f"{count} x {band}" for band, count in sorted(bands.items()))
     return (f"  CTU ({ctu.column}, {ctu.band}) mvp {result.mvp}: predictors {predictors}; "
             f"64x64 {best}; {valid} valid blocks; {int(result.coarse_rejected.sum())} "
-            f"coarse rejected; groups by bands {stopped or 'none'}; {writes} bitmap writes")
+            f"coarse rejected; groups by bands {stopped or 'none'}; {writes} bitmap writes; "
+            f"{result.search_cycles} search cycles")
 
 
 def write_hex(path, words, digits, columns):
@@ -306,7 +307,7 @@ def write_hex(path, words, digits, columns):
 def write_run(run, columns, folder):
     control, commands, currents, references, expected, summary = generate(run, columns)
     folder.mkdir(parents=True, exist_ok=True)
-    write_hex(folder / "control.hex", control, 16, columns)
+    write_hex(folder / "control.hex", control, 24, columns)
     write_hex(folder / "command.hex", [kind << 128 | word for kind, word in commands], 33, columns)
     write_hex(folder / "current.hex", currents, 32, columns)
     write_hex(folder / "reference.hex", references, 32, columns)
