@@ -42,6 +42,7 @@ class Ctu:
     lower_rows: int = 48
     scatter: int = 0
     quadrant_offsets: tuple = ()
+    block_offsets: tuple = ()
     periodic: bool = False
     random_unclean: float = 0.0
     unclean: tuple = ()
@@ -158,6 +159,10 @@ def build_pictures(run):
             block[top:top + 32, left:left + 32] = padded(
                 reference, x + left + ctu.motion[0] + offset[0],
                 y + top + ctu.motion[1] + offset[1], 32, 32)
+        # single 8x8 blocks (x, y in the CTU) that move apart by (dx, dy)
+        for left, top, dx, dy in ctu.block_offsets:
+            block[top:top + 8, left:left + 8] = padded(
+                reference, x + left + ctu.motion[0] + dx, y + top + ctu.motion[1] + dy, 8, 8)
         if ctu.scatter:
             # each 8x8 block moves on its own, so winners fall in many groups and columns
             for top in range(0, 64, 8):
@@ -333,6 +338,10 @@ def runs():
             Ctu(2, 3, True, motion=(-88, 24), copies=((88, -24), (-3, 5)), qp=37),
             Ctu(3, 3, False, motion=(88, 24), scatter=8, early_termination=False, qp=22),
             Ctu(4, 3, False, motion=(-88, -24), scatter=8, early_termination=False, qp=22),
+            # the same corner again, with one more command word (a bitmap write far outside the
+            # window), so that the two corner searches start an odd number of cycles apart
+            Ctu(5, 3, False, motion=(-88, -24), scatter=8, early_termination=False, qp=22,
+                unclean=((0, 0, 30, 30),)),
             Ctu(2, 6, True, motion=(4, 0), periodic=True, qp=24),
             Ctu(3, 6, False, motion=(0, 0), periodic=True, qp=24),
         ]),
@@ -341,6 +350,10 @@ def runs():
             Ctu(4, 3, True, motion=(40, -20), unclean=((edge_column, edge_column, 20, 20),), qp=28),
             Ctu(2, 2, True, motion=(-94, -30), unclean=((2, 2, 11, 11), (1, 1, 16, 16)), qp=28),
             Ctu(2, 1, True, motion=(94, 30), unclean=((18, 18, 13, 13), (15, 15, 20, 20)), qp=28),
+            # the bottom-right 8x8 block matches best at (34, 12), a lower-offset column of
+            # predictor (40, 4), and only copy column 13 of its margin is unclean
+            Ctu(1, 1, True, motion=(40, 4), block_offsets=((56, 56, -6, 8),),
+                unclean=((10, 10, 17, 17),), early_termination=False, qp=22),
         ], texture_spacing=16),
         Run("all_rejected", 384, 192, 14, [
             Ctu(2, 1, True, motion=(8, 4), unclean=((0, 23, 0, 23),), qp=30),
