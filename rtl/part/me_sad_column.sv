@@ -63,14 +63,17 @@ module me_sad_column (
     end
   end
 
-  // T2: four to two, and the whole row for the coarse search and the 64x64 total
+  // T2: four to two
   always_ff @(posedge clk) begin
     low_sum <= 11'(quad_sum[0]) + 11'(quad_sum[1]);
     high_sum <= 11'(quad_sum[2]) + 11'(quad_sum[3]);
-    row_sum <= 12'(quad_sum[0]) + 12'(quad_sum[1]) + 12'(quad_sum[2]) + 12'(quad_sum[3]);
   end
 
   // C: 8x8 accumulators, or one coarse candidate each
+  // the whole row is summed in this stage, beside the accumulator select, because as a four-way sum
+  // in T2 it was the longest path of the column
+  assign row_sum = 12'(low_sum) + 12'(high_sum);
+
   // at most one even and one odd accumulator change in a cycle, so two adders serve all eight
   always_comb begin
     logic [1:0] pair;
@@ -92,7 +95,7 @@ module me_sad_column (
       end
     end
     if (accumulate && !coarse) begin
-      total <= (total_clear ? 20'd0 : total) + 20'(row_sum);
+      total <= (total_clear ? 20'd0 : total) + 20'(low_sum) + 20'(high_sum);
     end
   end
 
