@@ -17,7 +17,7 @@ module me_result_merger (
 
   logic in_header;
   logic [127:0] marked_data;
-  logic md_fire;
+  logic md_taken;
   logic md_header;
 
   // partition number into the header beat
@@ -34,24 +34,36 @@ module me_result_merger (
       in_header <= in_last;
   end
 
-  me_skid_buffer #(
-    .WIDTH(129),
-    .RESET_DATA(1'b1)
-  ) u_output_buffer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .accept(1'b1),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data({in_last, marked_data}),
-    .out_valid(md_valid),
-    .out_ready(md_ready),
-    .out_data({md_last, md_data})
-  );
+  // output register
+  // md_ready reaches only md_valid and md_taken, and the 129 data flops load while md_valid is low.
+  // Each beat is therefore followed by an idle cycle, which costs nothing because the result chain
+  // delivers at most a beat every other cycle.
+  assign in_ready = !md_valid;
 
-  // CTUs leaving on md_
-  assign md_fire = md_valid && md_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_valid <= 1'b0;
+      md_taken <= 1'b0;
+    end else begin
+      md_taken <= md_valid && md_ready;
+      if (!md_valid)
+        md_valid <= in_valid;
+      else if (md_ready)
+        md_valid <= 1'b0;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_data <= '0;
+      md_last <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      md_data <= marked_data;
+      md_last <= in_last;
+    end
+  end
+
+  // CTUs leaving on md_, counted in the cycle after the transfer, while md_data still holds the beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_header <= 1'b1;
@@ -59,10 +71,10 @@ module me_result_merger (
       ctu_partition <= '0;
       ctu_rejected <= 1'b0;
     end else begin
-      ctu_sent <= md_fire && md_last;
-      if (md_fire)
+      ctu_sent <= md_taken && md_last;
+      if (md_taken)
         md_header <= md_last;
-      if (md_fire && md_header) begin
+      if (md_taken && md_header) begin
         ctu_partition <= md_data[127:125];
         ctu_rejected <= md_data[17];
       end
