@@ -26,25 +26,49 @@ module me_fwd_slice #(
   logic [2:0] out_target;
   logic out_valid;
   logic out_ready;
+  logic in_fire;
+  logic out_fire;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic write_index;
+  logic read_index;
+  logic [135:0] entry [2];
 
   // one-hot destination: upper partition, lower partition, farther east
   assign in_target[0] = in_tag == UPPER_TAG;
   assign in_target[1] = in_tag == LOWER_TAG;
   assign in_target[2] = !in_target[0] && !in_target[1];
 
-  me_skid_buffer #(
-    .WIDTH(136)
-  ) u_buffer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .accept(1'b1),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data({in_target, in_kind, in_tag, in_data}),
-    .out_valid(out_valid),
-    .out_ready(out_ready),
-    .out_data({out_target, out_kind, out_tag, out_data})
-  );
+  // two-entry queue
+  // the output is the entry at the read index, so the readys from the partitions and the next slice
+  // move only the indexes and the count, never the enables of the 136-bit entries
+  assign in_fire = in_valid && in_ready;
+  assign out_valid = count != 2'd0;
+  assign out_fire = out_valid && out_ready;
+  assign count_next = count + 2'(in_fire) - 2'(out_fire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (in_fire)
+        write_index <= !write_index;
+      if (out_fire)
+        read_index <= !read_index;
+      in_ready <= count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_fire)
+      entry[write_index] <= {in_target, in_kind, in_tag, in_data};
+  end
+
+  assign {out_target, out_kind, out_tag, out_data} = entry[read_index];
 
   assign upper_valid = out_valid && out_target[0];
   assign lower_valid = out_valid && out_target[1];

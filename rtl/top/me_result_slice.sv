@@ -109,8 +109,10 @@ module me_result_slice #(
       out_valid <= 1'b0;
   end
 
+  // the beat register follows the owner's source while it is empty, so the valids from the
+  // partitions and from the east reach only the control flops, not 132 load enables
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (buffer_ready) begin
       out_partition <= source_partition;
       out_last <= source_last;
       out_data <= source_data;
