@@ -244,9 +244,11 @@ The AXI4-Lite port has no ``axil_awprot`` or ``axil_arprot``. No
 combinational path runs from an input to an output. Every output is
 driven by a flop, except ``axil_bresp`` and ``axil_rresp``, which are tied
 to 0. Every input except the clock, the resets and the scan ports goes
-first into a flop, except ``md_ready``, which drives the load enables of
-the ``md_`` output registers directly, so that a beat is never held back
-or sent twice by a late copy of the ready.
+first into a flop, except ``md_ready``, which enters only the flop of
+``md_valid`` and the flag that marks a beat as taken, each through one
+gate, so that a beat is never held back or sent twice by a late copy of
+the ready. Each beat on ``md_`` is followed by at least one cycle with
+``md_valid`` low.
 
 Ports of me_part
 ================
@@ -345,7 +347,7 @@ Every input and output of the partition is registered at its pin, except
 ``res_ready`` and the scan ports. ``fwd_ready`` is a flop output, so the
 input stage is a two-entry skid buffer behind the pin register.
 ``res_ready`` drives the load enables of the ``res_`` output registers
-directly, as ``md_ready`` does at the top.
+directly.
 
 Handshakes and requests
 =======================

@@ -451,7 +451,8 @@ reset synchronizers.
 
 One 128-bit forward bus runs east along the spine through registered
 valid/ready slices, one per spine column, so one every column pitch. Each
-slice is a two-entry skid buffer whose ready is a flop. The stream entry
+slice is a two-entry queue whose ready is a flop, and the partitions'
+readies and valids enter only its control flops. The stream entry
 puts two registers in front of the first slice, the port's own skid
 buffer and the entry register. Each slice drives its output register to
 the two partitions of its column and to the next slice, and only the
@@ -481,8 +482,8 @@ has left, so it passes one beat every two cycles. The partitions' result
 outputs send at the same rate, and a CTU takes 88 cycles on the chain.
 Eight partitions at about 42,000 cycles per CTU keep the chain busy for
 about 2% of the time. The merger at the west end writes the partition
-number into the header beat and puts the results on ``md_`` through a
-skid buffer.
+number into the header beat and puts the results on ``md_`` through one
+output register, which sends a beat at most every other cycle.
 
 The request bits of the partitions in spine column k pass one register in
 each column from k down to 0 and then a port register. They reach
@@ -779,14 +780,14 @@ the scan inputs are held at 0, and the top's ``scan_out`` is not timed.
 Every input goes to a flop at the pin, and every output leaves from one,
 except the readies of the two result streams and the constant responses
 ``axil_bresp`` and ``axil_rresp``. ``md_ready`` at the top and
-``res_ready`` at the partition have no pin register. Each enters the load
-enables of an output register that has a second entry behind it (the
-merger's skid buffer at the top, the result output's beat register in
-the partition), and the ready that this stage gives upstream is a flop.
-The pin is therefore a flop input through a mux, and no path leads from
-it to another port or further upstream. It fans out to about 130 flops,
-so its path is a buffer tree and a mux, which must fit in 469 ps at the
-top (909 - 410 - 30) and in 515 ps in the partition.
+``res_ready`` at the partition have no pin register. ``md_ready`` enters
+only the flop of ``md_valid`` and the flag that marks a beat as taken,
+each through one gate, and must reach them in 469 ps (909 - 410 - 30).
+``res_ready`` enters the load enables of the partition's output register,
+which has the result output's beat register behind it, and the ready that
+this stage gives upstream is a flop. Its fan-out of about 130 flops makes
+its path a buffer tree and a mux, which must fit in 515 ps. No path leads
+from either pin to another port or further upstream.
 
 Floorplan
 =========
