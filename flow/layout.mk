@@ -123,7 +123,7 @@ PART_CHECK_scan := SCAN_CHAINS=8
 
 TOP_CHECKS := channels pins macros layers vt scan spine_demand
 TOP_CHECK_channels := CHANNEL_MAX=10
-TOP_CHECK_pins := PIN_RULES='ref_* south 0 20.02; cur_* south 0 20.02; md_* north 0 20.02; * west' \
+TOP_CHECK_pins := PIN_RULES='ref_* south 0 40.04; cur_* south 0 40.04; md_* north 0 40.04; * west' \
 	PIN_LAYERS='M4 M5 M6 M7'
 TOP_CHECK_macros := MACRO_ORIENTS='R0 MX' FACING_MAX=10
 TOP_CHECK_layers := MAX_LAYER=M7 SUPPLY_MAX_LAYER=M9

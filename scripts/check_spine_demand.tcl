@@ -4,7 +4,9 @@ set block [load_layout]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
-# spine between the two rows of partitions, cuts in the channels between columns
+# spine between the two rows of partitions, cut at the west edge of the first column, at
+# the middle of each column's signal pins, where its slices tap the buses, and in the
+# channels between columns
 set lower_top [$die yMin]
 set upper_bottom [$die yMax]
 set columns {}
@@ -12,21 +14,37 @@ foreach inst [blocks $block] {
   set box [$inst getBBox]
   if {[$box yMin] == [$die yMin]} {
     set lower_top [expr {max($lower_top, [$box yMax])}]
-  } else {
-    set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    continue
   }
-  lappend columns [list [$box xMin] [$box xMax]]
+  set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+  set pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin_box [$mterm getBBox]
+      lappend pins [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    }
+  }
+  set taps [expr {[$box xMin] + ([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+  if {[$inst getOrient] in {MY R180}} {
+    set taps [expr {[$box xMin] + [$box xMax] - $taps}]
+  }
+  lappend columns [list [$box xMin] [$box xMax] $taps]
 }
 set columns [lsort -unique -integer -index 0 $columns]
 set cuts {}
+set places {}
 for {set index 0} {$index < [llength $columns]} {incr index} {
-  lassign [lindex $columns $index] x0 x1
+  lassign [lindex $columns $index] x0 x1 taps
   if {$index == 0} {
     lappend cuts $x0
+    lappend places "west edge"
   } else {
     set previous_end [lindex $columns [expr {$index - 1}] 1]
     lappend cuts [expr {($previous_end + $x0) / 2}]
+    lappend places "channel [expr {$index - 1}]/$index"
   }
+  lappend cuts $taps
+  lappend places "column $index taps"
 }
 
 # horizontal tracks in the spine that no supply wire covers
@@ -100,10 +118,10 @@ foreach net [$block getNets] {
 
 set spine [microns [expr {$upper_bottom - $lower_top}]]
 puts [format "spine %.2f um, free horizontal tracks %s" $spine [join [lmap {name count} $free {format "%s %d" $name $count}] ", "]]
-puts [format "%-12s %10s %10s %8s" "cut at x um" "signals" "tracks" "share"]
+puts [format "%-16s %10s %10s %10s %8s" "cut" "x um" "signals" "tracks" "share"]
 set failures {}
-foreach cut $cuts count $demand {
-  puts [format "%-12.1f %10d %10d %7.0f%%" [microns $cut] $count $available [expr {100.0 * $count / $available}]]
+foreach cut $cuts place $places count $demand {
+  puts [format "%-16s %10.1f %10d %10d %7.0f%%" $place [microns $cut] $count $available [expr {100.0 * $count / $available}]]
   if {$count > $available} {
     lappend failures [format "%d signals cross the spine at x = %.1f um, %d tracks" $count [microns $cut] $available]
   }

@@ -175,11 +175,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # pins on the spine edge
-# The forward and result buses leave in bit order under the logic column, one data bit
-# of each side by side. The loader then reaches the SRAMs at both ends over half the
-# width, and the top's spine slices reach both partitions of a column with short
-# vertical wires. Chain n's scan pins sit over the n-th eighth of the width, where its
-# flops are stitched, on tracks between the bus pins.
+# The forward and result buses leave in bit order from the middle of the edge, under the
+# logic column, one data bit of each side by side. The loader then reaches the SRAMs at
+# both ends over half the width, and the top's spine slices stand under the pins with
+# short vertical wires to both partitions of a column. The pins are spread over about
+# half the width, so that the slices are not packed into the spine.
+# Chain n's scan pins sit over the n-th eighth of the width, where its flops are
+# stitched, on tracks between the bus pins.
 set edge_pins {fwd_valid fwd_ready fwd_kind[0] fwd_kind[1] fwd_ref_request fwd_cur_request fwd_cmd_request}
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend edge_pins "fwd_data\[$bit\]" "res_data\[$bit\]"

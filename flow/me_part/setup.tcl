@@ -20,6 +20,9 @@ if {![info exists lef_only]} {
   # cells that repair may not add
   set_dont_use {DFFHQx4* DFFLQ* SDFL* DFF*x1_* SDF*x1_* DHLx1* DLLx1* ICGx1* DFFASRHQN*}
   set_dont_use {*AOI*_ASAP7_75t_SL *OAI*_ASAP7_75t_SL A2O1A1*_SL O2A1O1*_SL MAJI*_SL}
+
+  # the platform's thin cells, which synthesis does not use either
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 }
 
 # floorplan
@@ -31,7 +34,7 @@ set aspect_ratio 1.5
 set pin_channel 3.0
 set row_halo 1.08
 set column_after_pair 3
-set pin_pitch_tracks 4
+set pin_pitch_tracks 8
 
 # scan
 set scan_chains 8

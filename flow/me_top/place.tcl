@@ -10,24 +10,96 @@ set stream [open $stage_dir/routing_layers.txt w]
 puts $stream "signal $signal_layers\nclock $clock_layers"
 close $stream
 
-# The spine is the only horizontal way between the columns, so its cells are kept thin.
-set die [[ord::get_db_block] getDieArea]
+set block [ord::get_db_block]
+set die [$block getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
 set first_column [$die xMax]
 foreach inst [block_instances] {
-  set box [$inst getBBox]
-  set first_column [expr {min($first_column, [$box xMin])}]
-  if {[$box yMin] == [$die yMin]} {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-  } else {
-    set spine_top [expr {min($spine_top, [$box yMin])}]
+  set first_column [expr {min($first_column, [[$inst getBBox] xMin])}]
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+# an output port's driver, and the register behind it when the driver is a gate
+proc port_register {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    lappend cells $driver
+    if {[is_register $driver]} {
+      continue
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        foreach far [[$pin getNet] getITerms] {
+          if {[$far isOutputSignal] && [is_register [$far getInst]]} {
+            lappend cells [$far getInst]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Output registers of the fetch streams and the results are fenced at their end of the
+# interface strip, since timing-driven placement pulls them toward the spine, where
+# their data comes from, and leaves the port path a whole strip long. The input side
+# needs no fence: the stream entry is drawn to its many pins anyway.
+proc fence {name box cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells in %.1f x %.1f um" $name [llength $cells] \
+    [microns [expr {[lindex $box 2] - [lindex $box 0]}]] [microns [expr {[lindex $box 3] - [lindex $box 1]}]]]
+}
+
+set south {}
+set north {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  if {[string match ref_* $name] || [string match cur_* $name]} {
+    lappend south {*}[port_register $port]
+  } elseif {[string match md_* $name]} {
+    lappend north {*}[port_register $port]
   }
 }
-set spine [create_blockage -region [list [expr {$first_column / double($dbu)}] \
-  [expr {$spine_bottom / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {$spine_top / double($dbu)}]] \
-  -max_density $spine_density]
+set south [lsort -unique $south]
+set north [lsort -unique $north]
+set south_top [expr {round([cell_area $south] / $first_column / $port_density)}]
+set north_bottom [expr {[$die yMax] - round([cell_area $north] / $first_column / $port_density)}]
+fence south_ports [list 0 0 $first_column $south_top] $south
+fence north_ports [list 0 $north_bottom $first_column [$die yMax]] $north
 
 # first placement, for the chain order only
 global_placement -density $placement_density -skip_routability
@@ -46,8 +118,6 @@ global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design
 
-# the taps under the spine would fail the legality check, so the blockage goes once spread
-odb::dbBlockage_destroy $spine
 detailed_placement
 check_placement -verbose
 

@@ -20,14 +20,17 @@ if {![info exists lef_only]} {
   # cells that repair may not add
   set_dont_use {DFFHQx4* DFFLQ* SDFL* DFF*x1_* SDF*x1_* DHLx1* DLLx1* ICGx1* DFFASRHQN*}
   set_dont_use {*AOI*_ASAP7_75t_SL *OAI*_ASAP7_75t_SL A2O1A1*_SL O2A1O1*_SL MAJI*_SL}
+
+  # the platform's thin cells, which synthesis does not use either
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 }
 
 # floorplan
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set strip_width 20.0
+set strip_width 40.0
 set column_channel 9.5
-set spine_width 9.5
+set spine_width 9.9
 
 # scan
 set scan_chains 8
@@ -36,7 +39,7 @@ set lockup_master DLLx2_ASAP7_75t_R
 
 # placement
 set placement_density 0.6
-set spine_density 100
+set port_density 0.3
 
 # routing
 set signal_layers M2-M7
