@@ -175,11 +175,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # pins on the spine edge
-# The forward and result buses leave in bit order from the middle of the edge, under the
-# logic column, one data bit of each side by side. The loader then reaches the SRAMs at
-# both ends over half the width, and the top's spine slices stand under the pins with
-# short vertical wires to both partitions of a column. The pins are spread over about
-# half the width, so that the slices are not packed into the spine.
+# The forward and result buses leave in bit order from the west end of the edge, one
+# data bit of each side by side. At the top, a column's slices gather at that end, where
+# the buses come in from the interface strip, and so stand under their pins with short
+# vertical wires to both partitions of the column. The pins are spread over about half
+# the width, so that the slices are not packed into the spine.
 # Chain n's scan pins sit over the n-th eighth of the width, where its flops are
 # stitched, on tracks between the bus pins.
 set edge_pins {fwd_valid fwd_ready fwd_kind[0] fwd_kind[1] fwd_ref_request fwd_cur_request fwd_cmd_request}
@@ -201,9 +201,7 @@ foreach port [$block getBTerms] {
 
 set m5 [[ord::get_db_tech] findLayer M5]
 set tracks [[$block findTrackGrid $m5] getGridX]
-set pin_pitch [expr {$pin_pitch_tracks * [$m5 getPitch]}]
-set centre [expr {round(($column_after_pair * $pair_width + $column_width / 2) * $dbu)}]
-set first [lsearch -sorted -integer -bisect $tracks [expr {$centre - [llength $edge_pins] * $pin_pitch / 2}]]
+set first [lsearch -sorted -integer -bisect $tracks [expr {round($pin_start * $dbu)}]]
 for {set index 0} {$index < [llength $edge_pins]} {incr index} {
   set track [lindex $tracks [expr {$first + $index * $pin_pitch_tracks}]]
   place_pin -pin_name [lindex $edge_pins $index] -layer M5 -location [list [expr {double($track) / $dbu}] 0] \

@@ -29,11 +29,12 @@ if {![info exists lef_only]} {
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set target_utilization 0.55
-set placement_growth 0.01
+set placement_growth 0.03
 set aspect_ratio 1.5
 set pin_channel 3.0
 set row_halo 1.08
 set column_after_pair 3
+set pin_start 2.0
 set pin_pitch_tracks 8
 
 # scan
