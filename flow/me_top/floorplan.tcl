@@ -24,6 +24,11 @@ if {[llength $parts] != 8} {
 # Four columns of two partitions stand east of the interface strip, the upper row
 # as drawn and the lower row mirrored, so that both pin edges face the spine.
 # Column origins are on the M5 pitch, which puts the partitions' pins on the top's tracks.
+# The strip is 40 um wide, not 20. In a 20 um strip the interface logic is only 24%
+# dense, but the stream entry's output and the first forward slice gather in the spine
+# at the strip's corner, where the fetch and result wires turn, and global routing
+# overflowed there by 577 tracks against 136 at 40 um.
+# The spine is a whole number of rows, the first at or above its setting.
 set part_master [$db findMaster me_part]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
@@ -90,8 +95,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # pins
-# The fetch streams leave the strip's south end and the results its north end, on
-# every track of M5 and M7, since about 410 stream pins share 20 um.
+# The fetch streams leave the strip's south end and the results its north end, on M5
+# and M7, since about 410 stream pins share the strip's width.
 set south_pins {}
 set north_pins {}
 set west_pins {}
