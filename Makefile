@@ -126,7 +126,7 @@ ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest
 
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j 3 function-part function-top ci-layout
+	$(MAKE) -j 3 function-part function-top ci-layout sim-part sim-top
 
 test: ci
 
