@@ -38,6 +38,11 @@ global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design
 
+# The SAD columns' sums end in a ripple of single-drive full adders, and in some
+# placements the last one drives a long wire and misses by 100 ps, so setup is repaired
+# once before legalization.
+repair_timing -setup
+
 # the taps under the band would fail the legality check, so the band goes once spread
 odb::dbBlockage_destroy $mouth
 detailed_placement
