@@ -6,3 +6,7 @@ place-1,e37f817,me_part,global placement,6,-40.6,-46.9,,,,,,outline 182.25 x 171
 place-1,e37f817,me_part,global route,6,-78.4,-172.9,,154,,,,overflow at the pin channels' mouths; record place-1.rst
 place-1,e37f817,me_top,global placement,6,-347.3,-361.1,,,,,,die 777 x 352 um; port registers far from pins; record place-1.rst
 place-1,e37f817,me_top,global route,6,-410,,,1227,,,,west spine near column 0; record place-1.rst
+place-2,5021df8,me_part,global placement,6,10.1,0,,,,9408,50956,outline 218.65 x 143.91 um; utilization 54.84%; record place-2.rst
+place-2,5021df8,me_part,global route,6,-10.1,-35.6,,227,,,,logic column and SAD-column sums; record place-2.rst
+place-2,5021df8,me_top,global placement,6,96.3,0,,,,,13144,die 943.11 x 297.81 um; record place-2.rst
+place-2,5021df8,me_top,global route,6,8.2,0,,225,,,,spread over the slice positions; record place-2.rst
