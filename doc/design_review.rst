@@ -121,8 +121,10 @@ check marked planned has not been made yet.
        9.46 µm (run ``place-1``). Spine routing demand per cut, 58 to 61%
        of 551 free tracks (run ``place-1``). Global route of the top
        without overflow in the spine failed in run ``place-1`` (1,227
-       tracks, mostly in the west spine next to column 0) and is planned
-       again on the redrawn die.
+       tracks, mostly in the west spine next to column 0). On the redrawn
+       die of run ``place-2`` (spine 9.99 µm, channels 9.50 µm, 53 to 57%
+       of 567 free tracks per cut) it overflows 225 tracks spread over the
+       slice positions, none in the west strip; still open.
    * - 10
      - Logic strip far denser than 56%
      - Ten macro columns with side channels leave a 30 µm strip, where the
@@ -132,8 +134,9 @@ check marked planned has not been made yet.
        their own macro on M5 and M6, a 39 µm strip at about 69%.
      - Partition global route without overflow failed in run ``place-1``
        (154 tracks at the mouths of the pin channels, on an outline of
-       182.25 x 171.18 µm). Planned again on the redrawn outline, with its
-       density map.
+       182.25 x 171.18 µm). On the redrawn outline of run ``place-2``
+       (218.65 x 143.91 µm) it overflows 227 tracks at the logic column;
+       still open.
    * - 11
      - Kit-update ECO raises utilization in a frozen outline
      - Each x1 sequential cell grows by one site. 6,400 to 10,000 flops add
@@ -142,8 +145,9 @@ check marked planned has not been made yet.
      - Size the outline from the cell area after the ECO, so both releases
        are at most 56% (about 55% before it). As built, no netlist holds a
        cell that the update bans, so the ECO adds no area.
-     - Utilization check, 54.49% in run ``place-1``. On the redrawn
-       outline and on the post-ECO release (planned).
+     - Utilization check, 54.49% in run ``place-1`` and 54.84% on the
+       redrawn outline in run ``place-2``. On the post-ECO release
+       (planned).
    * - 12
      - Address-to-SAD latency counted short
      - The fakeram registers its own address, so the accumulated SAD lands
@@ -238,7 +242,8 @@ check marked planned has not been made yet.
        met.
      - Run ``columns``. Partition ``test=workload``, top
        ``test=workload``. Utilization, channel and aspect of the redrawn
-       outline and die (planned).
+       outline and die in run ``place-2``: 54.84%, 9.50 µm channels, die
+       3.17:1.
 
 The review also checked these and found them sound: the window and
 quarter-window geometry and memory maps, the cycle budget at 6, 8 and 12
