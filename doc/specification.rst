@@ -796,8 +796,7 @@ Partition
 ---------
 
 The partition outline is redrawn from the area measured at the first
-synthesis to about 216 x 144 µm (1.5:1, estimate). The partition's second
-layout run is planned and will give the final figures. The first
+synthesis to 218.65 x 143.91 µm (1.52:1, run ``place-2``). The first
 placement (run ``place-1``) used an outline of 182.25 x 171.18 µm, whose
 width was set by the macro pairs alone, and is superseded.
 
@@ -806,11 +805,11 @@ window banks, the current CTU, and the quarter window over the bitmap,
 each column 84 µm high. They form five face-to-face pairs. The fakeram
 signal pins are all on one long edge on M4, so one macro of each pair is
 mirrored and the pair shares one pin channel of about 3 µm. A logic column
-about 34 µm wide splits the pairs after the third, so that two bank pairs
+36.44 µm wide splits the pairs after the third, so that two bank pairs
 stand on either side of it, and the pair of the current CTU and the
 quarter window over the bitmap stands at the west end. Elsewhere the backs
 of neighbouring pairs abut. The read-data pins are at the low end of each
-macro edge, facing a logic strip of about 60 µm that runs the whole width
+macro edge, facing a logic strip of 59.91 µm that runs the whole width
 between the macros and the spine-facing edge. The shifter, which takes
 512 bits from four banks and feeds every SAD column, sits below the logic
 column at the centre, and the loader, SAD array, cost unit and tracker
@@ -819,18 +818,21 @@ fill the strip and the column around it.
 Pins leave the macros on M4 and run over their own macro on M5 and M6,
 which the fakeram leaves free. All partition ports are on the
 spine-facing edge, and in the redrawn outline the forward and result
-buses leave below the logic column (planned).
+buses leave in bit order from the west end of that edge, where the
+top's slices of a spine column gather.
 The partition routes signals on M1 to M6.
 
 Top
 ---
 
-The die is about 910 x 300 µm (3:1, estimate), with two rows of four
+The die is 943.11 x 297.81 µm (3.17:1, run ``place-2``), with two rows of four
 partitions on a horizontal spine. Spine column k (0 to 3, west to east)
 holds partition 2k in the upper row and partition 2k + 1 in the lower row,
 which is mirrored about the x axis so that every partition's pin edge
-faces the spine. A west strip of about 20 µm holds the interface logic and
-its pins. The fetch stream pins sit on the south edge at the west end, the
+faces the spine. A west strip of 40 µm holds the interface logic and its
+pins. At 20 µm the strip was only 24% full, but the stream entry's output
+queue and the first forward slice piled into the spine at its corner, and
+global route overflowed 577 tracks there against 136 at 40 µm. The fetch stream pins sit on the south edge at the west end, the
 result pins on the north edge at the west end, and the AXI4-Lite,
 rate-control, ``reg_phase``, clock, reset and scan pins on the west edge.
 The spine is 9.72 µm high (whole rows) and the channels between columns
@@ -891,15 +893,16 @@ The strip (about 12,960 µm²) and the column (about 2,860 µm²) hold almost
 all the cells, because the pin channels (1,260 µm²) and the space beside
 the bitmap (351 µm²) take few, so cells sit at about 60% locally
 (estimate). In the first placement the utilization was 54.49% (run
-``place-1``).
+``place-1``), and 54.84% on the redrawn outline (run ``place-2``).
 
 Die
 ~~~
 
-Four partition columns at a pitch of about 225.5 µm span
-3 x 225.5 + 216 = about 893 µm, and the west strip brings this to about
-913 µm. Two rows and the spine give 2 x 144 + 9.72 = about 298 µm, which
-makes the die about 3.06:1 (estimate). The partitions are about 1.5:1
+Four partition columns at a pitch of 228.15 µm (218.65 µm and a 9.50 µm
+channel) span 3 x 228.15 + 218.65 = 903.1 µm, and the 40 µm west strip
+brings this to 943.11 µm. Two rows and the 9.99 µm spine give
+2 x 143.91 + 9.99 = 297.81 µm, which makes the die 3.17:1 (run
+``place-2``). The partitions are about 1.5:1
 because a 3:1 die of two rows of four needs that shape once the spine is a
 channel of at most 10 µm.
 
