@@ -915,12 +915,12 @@ the west strip through all eight partitions and back, so it crosses every
 cut twice. Each column's forward slice, result slice and request registers
 are placed in the spine.
 
-The routing demand was measured on the top's first placement (run
-``place-1``). At each cut it counts the signal nets with pins on both
-sides, against the horizontal tracks of the spine that no supply wire
-covers: 216 on M2, 202 on M4 and 133 on M6, 551 in all in 9.72 µm.
+The routing demand is measured on the top's placement by the spine-demand
+check (run ``place-2``). At each cut it counts the signal nets with pins on
+both sides, against the horizontal tracks of the spine that no supply wire
+covers, 567 in all on M2, M4 and M6 in 9.99 µm.
 
-.. list-table:: Spine routing demand per cut (run ``place-1``)
+.. list-table:: Spine routing demand per cut (run ``place-2``)
    :header-rows: 1
    :widths: 34 16 16 17 17
 
@@ -929,36 +929,57 @@ covers: 216 on M2, 202 on M4 and 133 on M6, 551 in all in 9.72 µm.
      - Signals
      - Free tracks
      - Use
-   * - West strip to column 0
-     - 20.0
-     - 335
-     - 551
-     - 61%
+   * - West edge of the spine
+     - 40.0
+     - 326
+     - 567
+     - 57%
+   * - Column 0 taps
+     - 143.7
+     - 321
+     - 567
+     - 57%
    * - Column 0 to column 1
-     - 207.0
-     - 330
-     - 551
-     - 60%
-   * - Column 1 to column 2
-     - 398.7
+     - 263.4
+     - 320
+     - 567
+     - 56%
+   * - Column 1 taps
+     - 371.8
      - 317
-     - 551
-     - 58%
+     - 567
+     - 56%
+   * - Column 1 to column 2
+     - 491.6
+     - 313
+     - 567
+     - 55%
+   * - Column 2 taps
+     - 600.0
+     - 309
+     - 567
+     - 54%
    * - Column 2 to column 3
-     - 590.4
-     - 329
-     - 551
-     - 60%
+     - 719.7
+     - 300
+     - 567
+     - 53%
+   * - Column 3 taps
+     - 828.1
+     - 17
+     - 567
+     - 3%
 
 The plan counted about 270 signals of the two buses against about 640
 tracks in 10 µm. That count left out the tracks under the M2 rails and
 the M6 straps, and the local wiring of the top's own cells in the spine,
-so the spine is about 60% full rather than about 45%. A spine of 5 µm
-would be over full, so the spine takes the whole width that channels are
-allowed. The global route of run ``place-1`` still overflowed in the west
-spine next to column 0, where the stream entry fans out (see the design
-review record). The demand is measured again on the redrawn die by the
-spine-demand check (planned).
+so the spine is about 57% full rather than about 45%. After the router's
+25% derating about 425 tracks are usable, so the bus signals and each
+slice's local wiring are what overflows at global route (225 tracks in run
+``place-2``, spread over the slice positions). A spine of 5 µm would be
+over full, so the spine takes the whole width that channels are allowed.
+The first placement (run ``place-1``, 9.72 µm spine, 551 free tracks)
+gave 317 to 335 signals per cut.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
