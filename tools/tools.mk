@@ -4,6 +4,9 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 
+# settings and steps of the layout tool's own, which the layout scripts source
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+
 # synthesis of level $(1) into $(BUILD)/$(1)/synth
 # the RTL is copied first, so that the reference for equivalence checking is read from the same
 # sources while others go on editing them
