@@ -1,3 +1,21 @@
+# settings and steps of the layout tool's own, kept with the tools
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc tool_args {command} {
+  if {[info exists ::tool_args($command)]} {
+    return $::tool_args($command)
+  }
+  return {}
+}
+
+proc run_hook {name} {
+  if {[info commands ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+
 proc flow_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -18,22 +36,56 @@ proc read_platform_lefs {platform_dir macros {extra_lefs {}}} {
   }
 }
 
-proc read_platform_libs {platform_dir corner macros {extra_libs {}}} {
+proc platform_lib_files {platform_dir corner} {
   set lib_dir $platform_dir/lib/NLDM
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# One corner is read plain. With several, each gets its own libraries, and the fakeram,
+# which has a typical view only, is read into each. extra_libs maps a corner to the views
+# of that corner's hardened blocks, or is a plain list read at one corner.
+proc read_platform_libs {platform_dir corners macros {extra_libs {}}} {
+  set lib_dir $platform_dir/lib/NLDM
+  if {[llength $extra_libs] % 2 != 0 || [lindex $extra_libs 0] ni $corners} {
+    set extra_libs [dict create [lindex $corners 0] $extra_libs]
+  }
+  if {[llength $corners] == 1} {
+    set corner [lindex $corners 0]
+    foreach file [platform_lib_files $platform_dir $corner] {
+      read_liberty $file
+    }
+    foreach macro $macros {
+      read_liberty $lib_dir/$macro.lib
+    }
+    if {[dict exists $extra_libs $corner]} {
+      foreach lib [dict get $extra_libs $corner] {
+        read_liberty $lib
+      }
+    }
+    return
   }
 
-  # the fakeram has a typical view only
-  foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
-  }
-  foreach lib $extra_libs {
-    read_liberty $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [platform_lib_files $platform_dir $corner] {
+      read_liberty -corner $corner $file
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    if {[dict exists $extra_libs $corner]} {
+      foreach lib [dict get $extra_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
 }
 
@@ -130,4 +182,24 @@ proc report_overflow {congestion_file summary_file} {
   puts $stream $summary
   close $stream
   puts $summary
+}
+
+# worst setup and hold slack and total negative slack by corner
+proc worst_corner_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_corner_slack {corners} {
+  foreach corner $corners {
+    puts [format "slack %s setup %.1f hold %.1f" $corner [worst_corner_slack $corner max] \
+      [worst_corner_slack $corner min]]
+  }
+  report_tns -digits 1
 }

@@ -15,7 +15,10 @@ set_thread_count 4
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 read_platform_lefs $platform_dir $sram_masters
 if {![info exists lef_only]} {
-  read_platform_libs $platform_dir SS $sram_masters
+  if {![info exists corners]} {
+    set corners SS
+  }
+  read_platform_libs $platform_dir $corners $sram_masters
 
   # cells that repair may not add
   set_dont_use {DFFHQx4* DFFLQ* SDFL* DFF*x1_* SDF*x1_* DHLx1* DLLx1* ICGx1* DFFASRHQN*}
@@ -46,7 +49,15 @@ set placement_density 0.72
 set mouth_band 5.0
 set mouth_density 50
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 10
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,23 @@
+# Each corner's timing view is written in a session of its own, since with several
+# corners loaded every view takes the slow corner's clock-to-output.
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage_dir $build_dir/views
+file mkdir $stage_dir
+read_db $build_dir/final/$design.odb
+
+# Everything below M7 is closed over the partition, so the top crosses it on M7 only.
+if {$corners eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+}
+
+# views carry no driving cell, since its delay would count in every arc
+set ::views_without_driver 1
+set ::clock_tree_built 1
+read_constraints $sdc_file $stage_dir/constraints_$corners.log
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final/$design.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${design}_$corners -cell_name $design $stage_dir/${design}_$corners.lib
