@@ -64,3 +64,12 @@ $(SIM) sim --threads 2 --cache $(BUILD)/$(1)/sim/cache $($(1)_RTL) tb/models/*.v
 if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/$(1)/sim/$$run.log)" = "BENCH PASS" ]; then echo "pass $(1) $$run"; \
 else echo "FAIL $(1) $$run (exit $$rc)"; tail -n 5 $(BUILD)/$(1)/sim/$$run.log; status=1; fi; done; exit $$status
 endef
+
+# netlist bench $(1) in the four-state simulator, from the sources $(2), logged to $(3), with the
+# further arguments $(4)
+# the cells' specify blocks are off, so netlists start from x and run without delays, and a module
+# declared twice keeps its last declaration, so the project's models must follow the kit's
+define simulate_netlist
+$(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --cache $(dir $(3))cache $(2) --top $(1) $(4) \
+>$(3) 2>&1
+endef
