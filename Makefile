@@ -65,6 +65,7 @@ me_top_RUNS := workload held_partition backpressure axil reset_core reset_regist
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/netsim.mk
 
 .PHONY: all synth synth-part synth-top eq-part eq-part-placed early-part early-top \
 	bench ci-synth ci test clean-synth model-test function-part function-top ci-layout sim-part sim-top
