@@ -36,7 +36,7 @@ package me_top_bench_pkg;
 
   // one CTU of the schedule, as the generator packs it
   typedef struct packed {
-    logic [15:0] reserved;
+    logic [15:0] start_count;
     logic [31:0] picture;
     logic [31:0] penalty;
     logic [31:0] control;

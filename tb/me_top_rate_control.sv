@@ -63,6 +63,8 @@ module me_top_rate_control
   longint taken_cycle [MAX_CTUS];
   longint search_words_cycle [MAX_CTUS];
   longint search_words_end [MAX_CTUS];
+  longint start_words_cycle [MAX_CTUS];
+  longint start_words_end [MAX_CTUS];
   longint words_taken;
   longint cycle;
 
@@ -92,6 +94,8 @@ module me_top_rate_control
       taken_cycle[c] = -1;
       search_words_cycle[c] = -1;
       search_words_end[c] = -1;
+      start_words_cycle[c] = -1;
+      start_words_end[c] = -1;
       search_due[c] = 0;
     end
   end
@@ -187,9 +191,12 @@ module me_top_rate_control
         end
         void'(outgoing.pop_front());
         words_taken++;
-        for (int c = 0; c < ctu_count; c++)
+        for (int c = 0; c < ctu_count; c++) begin
           if (search_words_end[c] == words_taken)
             search_words_cycle[c] = cycle;
+          if (start_words_end[c] == words_taken)
+            start_words_cycle[c] = cycle;
+        end
       end
 
       // words that open a phase go out first
@@ -217,6 +224,11 @@ module me_top_rate_control
             taken_cycle[ctu] = cycle;
             commands_in_flight--;
             push_list(int'(record_of(ctu).taken_start), int'(record_of(ctu).taken_count));
+            if (record_of(ctu).start_count > 0) begin
+              push_list(int'(record_of(ctu).search_start) - int'(record_of(ctu).start_count),
+                        int'(record_of(ctu).start_count));
+              start_words_end[ctu] = words_taken + longint'(outgoing.size());
+            end
           end
         end
         if (rc_request[p] && !rc_request_last[p] && rst_n_last) begin

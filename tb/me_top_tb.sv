@@ -856,6 +856,19 @@ module me_top_tb;
     wait_epoch_done();
     check_status("end of run");
 
+    // rewrites sent with the references must still be crossing when the loads end
+    for (int c = 0; c < ctu_count; c++) begin
+      longint loads_done;
+      if (record_of(c).start_count == 0)
+        continue;
+      loads_done = u_rate_control.search_due[c] - u_rate_control.SEARCH_DELAY;
+      $display("bitmap_during_search: CTU %0d finished loading at cycle %0d, its %0d bitmap rewrites crossed the link by %0d",
+               c, loads_done, record_of(c).start_count / 2, u_rate_control.start_words_cycle[c]);
+      if (u_rate_control.start_words_cycle[c] <= loads_done ||
+          u_rate_control.start_words_cycle[c] >= u_collector.completion_cycle[c])
+        fail($sformatf("bitmap_during_search: the bitmap rewrites of CTU %0d did not cross at its start", c));
+    end
+
     // the words must have crossed the link while their CTU was still running
     for (int c = 0; c < ctu_count; c++) begin
       if (record_of(c).search_count == 0)

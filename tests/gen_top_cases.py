@@ -134,8 +134,12 @@ class Ctu:
     bitmap: str = "normal"
     # the bitmap writes of this CTU go out while the partition's previous CTU searches
     bitmap_during_previous: bool = False
+    # with this CTU's references, every bitmap word of the partition is rewritten three times
+    # with the value that it holds, so the CTU's results do not depend on when they arrive
+    bitmap_at_start: bool = False
     index: int = 0
     transfer: list = field(default_factory=list)
+    start: list = field(default_factory=list)
     search: list = field(default_factory=list)
     taken: list = field(default_factory=list)
     beats: list = field(default_factory=list)
@@ -164,6 +168,7 @@ class Ctu:
             (144, 32, self.control),
             (176, 32, self.penalty),
             (208, 32, self.picture_columns),
+            (240, 16, len(self.start)),
         ]
         word = 0
         for low, width, value in fields:
@@ -279,6 +284,12 @@ def build(run, columns, pictures):
 
             for address, stripes in written[partition].items():
                 model.write_bitmap(address, stripes)
+            # the rewrites wait behind the references on the forward bus, so the last of them
+            # reach the partition while it loads its bitmap copy and must wait in its input buffer
+            if ctu.bitmap_at_start:
+                for _ in range(3):
+                    for address, stripes in sorted(written[partition].items()):
+                        ctu.start += bitmap_words(partition, address, stripes, rng)
             if ctu.bitmap_during_previous:
                 check_bitmap_sensitivity(run, last, ctu, columns, pictures)
             result = model.search_pictures(
@@ -431,11 +442,13 @@ def reset_phase():
 
 
 def bitmap_during_search():
+    # the rewrites of partition 1's first CTU would queue behind partition 3's command transfer
+    # and arrive long after that CTU's copy, so only partition 3 sends them
     ctus = [
         Ctu(1, 0, True, "A", qp=30),
-        Ctu(3, 1, True, "B", qp=30, bitmap="unclean"),
+        Ctu(3, 1, True, "B", qp=30, bitmap="unclean", bitmap_at_start=True),
         Ctu(1, 1, False, "A", qp=30, bitmap="unclean", bitmap_during_previous=True),
-        Ctu(3, 2, False, "B", qp=30, bitmap_during_previous=True),
+        Ctu(3, 2, False, "B", qp=30, bitmap_during_previous=True, bitmap_at_start=True),
     ]
     return Run("bitmap_during_search", ctus, random_data_bits=True)
 
@@ -468,8 +481,10 @@ def write_run(run, columns):
         words += run.phase_lists[phase]
     records = []
     for ctu in run.ctus:
-        ranges = []
-        for message_list in (ctu.transfer, ctu.search, ctu.taken):
+        # the start words lie just before the search words, which is how the bench finds them
+        ranges = [(len(words), len(ctu.transfer))]
+        words += ctu.transfer + ctu.start
+        for message_list in (ctu.search, ctu.taken):
             ranges.append((len(words), len(message_list)))
             words += message_list
         records.append(ctu.record(ranges))
