@@ -99,7 +99,7 @@ ci-place-part: place-part check-part
 # own checks of the floorplan, pins, layers, Vt mix and scan chains
 CHECKS := utilization channels pins macros layers vt scan outline
 PART_CHECK_utilization := UTIL_MAX=56
-PART_CHECK_channels := CHANNEL_MIN=2.5 CHANNEL_MAX=3.5 LOGIC_COLUMN_MIN=14
+PART_CHECK_channels := CHANNEL_MIN=2.5 CHANNEL_MAX=3.5 LOGIC_COLUMN_MIN=14 STACK_GAP_MAX=0.1
 PART_CHECK_pins := PIN_RULES='* south' PIN_LAYERS='M4 M5'
 PART_CHECK_macros := MACRO_ORIENTS='R0 MY' FACING_MAX=3.5
 PART_CHECK_layers := MAX_LAYER=M6 SUPPLY_MAX_LAYER=M6

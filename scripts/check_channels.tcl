@@ -17,7 +17,9 @@ proc pin_edge_position {inst} {
 }
 
 # Blocks that abut with their pin edges in line form one column, such as a narrow
-# SRAM under a wide one, and channels are measured between column outlines.
+# SRAM under a wide one, and channels are measured between column outlines. A stack may
+# leave a spacing gap of up to STACK_GAP_MAX between its blocks.
+set stack_gap [expr {round([setting STACK_GAP_MAX 0] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set columns {}
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [blocks $block]] {
   set box [$inst getBBox]
@@ -25,7 +27,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
   set joined 0
   for {set index 0} {$index < [llength $columns]} {incr index} {
     lassign [lindex $columns $index] column_edge x0 y0 x1 y1 names
-    if {$column_edge eq $edge && [$box yMin] == $y1
+    if {$column_edge eq $edge && [$box yMin] >= $y1 && [$box yMin] - $y1 <= $stack_gap
         && min([$box xMax], $x1) > max([$box xMin], $x0)} {
       lset columns $index [list $edge [expr {min($x0, [$box xMin])}] $y0 \
         [expr {max($x1, [$box xMax])}] [$box yMax] [concat $names [list [$inst getName]]]]

@@ -116,14 +116,19 @@ set macro_y [expr {$m4_pitch * floor(($core_height - $macro_height) / $m4_pitch)
 set half_y [expr {$macro_y + $macro_height / 2}]
 
 # a column of one macro, or of two stacked, with the lower one against the pin edge
+# The quarter window's lowest read-data pin lies 48 nm above its lower edge, which breaks
+# the M4 spacing to a macro abutting below, so the lower macro of a stack stands two M4
+# pitches lower.
+set stack_gap [expr {2 * $m4_pitch}]
 proc place_macro_column {column x orient} {
-  global macro_width macro_y half_y dbu
+  global macro_width macro_y half_y dbu stack_gap
   if {[llength $column] == 2} {
     lassign $column upper lower
     set lower_width [expr {[[$lower getMaster] getWidth] / double($dbu)}]
     set lower_x [expr {$orient eq "MY" ? $x + $macro_width - $lower_width : $x}]
     place_macro -macro_name [$upper getName] -location [list $x $half_y] -orientation $orient -exact
-    place_macro -macro_name [$lower getName] -location [list $lower_x $macro_y] -orientation $orient -exact
+    place_macro -macro_name [$lower getName] -location [list $lower_x [expr {$macro_y - $stack_gap}]] \
+      -orientation $orient -exact
   } else {
     place_macro -macro_name [$column getName] -location [list $x $macro_y] -orientation $orient -exact
   }

@@ -32,7 +32,8 @@ if {![info exists lef_only]} {
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set target_utilization 0.55
-set placement_growth 0.03
+# the tree, hold buffers and repairs add about 6% to the cell area after scan
+set placement_growth 0.06
 set aspect_ratio 1.5
 set pin_channel 3.0
 set row_halo 1.08
