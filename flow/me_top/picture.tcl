@@ -1,7 +1,7 @@
 set lef_only 1
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage_dir $build_dir/route
+set stage_dir $build_dir/[flow_setting STAGE final]
 read_def $stage_dir/$design.def
 
 save_image -width 1600 $stage_dir/$design.png

@@ -10,12 +10,27 @@ set sdc_file [flow_setting SDC $project_dir/constraints/me_top.func.sdc]
 set platform_dir [flow_setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set part_views [flow_setting PART_VIEWS $project_dir/build/me_part/abstract]
 
+source $flow_dir/lib/clock.tcl
+
 set_thread_count 4
 
-# views at the slow corner, the partition by its abstract and timing model
+# The partition comes as its abstract and one timing view a corner. The placed abstract
+# has a slow view alone, which then stands in at the fast corner too.
 read_platform_lefs $platform_dir {} [list $part_views/me_part.lef]
 if {![info exists lef_only]} {
-  read_platform_libs $platform_dir SS {} [list $part_views/me_part_ss.lib]
+  if {![info exists corners]} {
+    set corners SS
+  }
+  set part_libs {}
+  foreach corner $corners {
+    set view [lindex [glob -nocomplain $part_views/me_part_$corner.lib $part_views/me_part_[string tolower $corner].lib] 0]
+    if {$view eq ""} {
+      set view [lindex [glob $part_views/me_part_SS.lib $part_views/me_part_ss.lib] 0]
+      puts "partition view at $corner: none in $part_views, the slow view stands in"
+    }
+    dict set part_libs $corner [list $view]
+  }
+  read_platform_libs $platform_dir $corners {} $part_libs
 
   # cells that repair may not add
   set_dont_use {DFFHQx4* DFFLQ* SDFL* DFF*x1_* SDF*x1_* DHLx1* DLLx1* ICGx1* DFFASRHQN*}
@@ -31,6 +46,7 @@ set tap_distance 25
 set strip_width 40.0
 set column_channel 9.5
 set spine_width 9.9
+set bump_pitch 80.0
 
 # scan
 set scan_chains 8
@@ -41,7 +57,20 @@ set lockup_master DLLx2_ASAP7_75t_R
 set placement_density 0.6
 set port_density 0.3
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set clock_wire_layer M5
+set trunk_repeater_pitch 200.0
+set balance_tolerance 5.0
+set partition_clock_slew 30.0
+set hold_margin 10
+set hold_buffer_percent 50
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.25 M3 0.15 M4-M7 0.10}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
