@@ -73,15 +73,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps of each supply lie 80 um apart under the bump rows
+# The package feeds each supply at bumps on M9, each rail every 80 um along x and y and
+# the two rails staggered by half that, so each M9 strap runs under a column of its own
+# rail's bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 80.0 -offset 20.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_pitch / 8}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -93,6 +95,37 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells {me_part} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# bump sites
+# Each M9 strap gets a bump every 80 um, the rows of the two rails staggered by 40 um
+# and centred on the die. The sites are written for the sign-off configuration, whose
+# IR analysis feeds the grid at them.
+set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
+set first_row [expr {($die_height - ($bump_rows - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
+file mkdir $build_dir/floorplan
+set stream [open $build_dir/floorplan/bumps.txt w]
+set bump_count 0
+foreach net_name {VDD VSS} row_shift {0 0.5} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  foreach x [lsort -real -unique $straps] {
+    for {set row 0} {$row < $bump_rows} {incr row} {
+      set y [expr {$first_row + ($row + $row_shift) * $bump_pitch}]
+      if {$y < $die_height} {
+        puts $stream [format "%s %.2f %.2f" $net_name $x $y]
+        incr bump_count
+      }
+    }
+  }
+}
+close $stream
+puts "bumps: $bump_count on M9"
 
 # pins
 # The fetch streams leave the strip's south end and the results its north end, on M5
