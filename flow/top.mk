@@ -24,7 +24,9 @@ gds-top: $(TOP_BUILD)/final/me_top.gds
 picture-top: $(TOP_BUILD)/final/me_top.png
 layout-top: final-top gds-top picture-top check-top check-route-top
 
-$(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_NETLIST) $(PART_VIEW_FILES) $(TOP_FLOW) flow/me_top/floorplan.tcl FORCE
+# The partition's files are hashed into the stamps but are no prerequisites, so that the
+# top's make never runs the partition's own rules.
+$(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_NETLIST) $(TOP_FLOW) flow/me_top/floorplan.tcl FORCE
 	$(call stamp,$(TOP_NETLIST) $(PART_VIEW_FILES) $(TOP_FLOW) flow/me_top/floorplan.tcl)
 
 $(TOP_BUILD)/floorplan/me_top.odb $(TOP_BUILD)/floorplan/me_top.def &: $(TOP_BUILD)/floorplan/inputs.sha256
@@ -78,8 +80,11 @@ $(TOP_BUILD)/final/me_top.odb $(TOP_BUILD)/final/me_top.def $(TOP_BUILD)/final/m
 
 # the top's GDS with the kit's cells and each partition's GDS, when the partition has one
 PART_GDS = $(wildcard $(PART_BUILD)/final/me_part.gds)
-$(TOP_BUILD)/final/me_top.gds: $(TOP_BUILD)/final/me_top.def $(PART_GDS)
-	$(call stream_gds,$<,$@,$(PART_VIEWS)/me_part.lef,$(PART_GDS))
+$(TOP_BUILD)/final/gds_inputs.sha256: $(TOP_BUILD)/final/me_top.def FORCE
+	$(call stamp,$(TOP_BUILD)/final/me_top.def $(PART_VIEWS)/me_part.lef $(PART_GDS))
+
+$(TOP_BUILD)/final/me_top.gds: $(TOP_BUILD)/final/gds_inputs.sha256
+	$(call stream_gds,$(TOP_BUILD)/final/me_top.def,$@,$(PART_VIEWS)/me_part.lef,$(PART_GDS))
 
 # pictures come from the open tools, which read the DEF
 $(TOP_BUILD)/route/me_top.png $(TOP_BUILD)/route/density.png &: $(TOP_BUILD)/route/me_top.def \

@@ -101,6 +101,18 @@ set north_bottom [expr {[$die yMax] - round([cell_area $north] / $first_column /
 fence south_ports [list 0 0 $first_column $south_top] $south
 fence north_ports [list 0 $north_bottom $first_column [$die yMax]] $north
 
+# spine between the rows of partitions
+set spine_bottom 0
+set spine_top [$die yMax]
+foreach inst [block_instances] {
+  set box [$inst getBBox]
+  if {[$box yMin] > [$die yMin]} {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  }
+}
+
 # first placement, for the chain order only
 global_placement -density $placement_density -skip_routability
 
@@ -116,7 +128,50 @@ global_connect
 
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
+
 repair_design
+
+# The scan inputs are constant under case analysis in this mode, so repair sees no slew
+# on their nets, which run from the west edge to the first flop of each chain, up to
+# 600 um away, and must meet the limit in shift mode. Each far one gets repeaters up the
+# strip to the spine and along it.
+set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
+set strip_x [expr {[microns $first_column] / 2}]
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2.0 / $dbu}]
+  set far_x 0
+  foreach iterm [$net getITerms] {
+    set far_x [expr {max($far_x, [clock_pin_x $iterm])}]
+  }
+  if {$far_x < $repeater_pitch} {
+    continue
+  }
+  set points [list [list $strip_x $port_y] [list $strip_x $spine_y]]
+  for {set x [expr {$strip_x + $repeater_pitch}]} {$x < $far_x} {set x [expr {$x + $repeater_pitch}]} {
+    lappend points [list $x $spine_y]
+  }
+  set loads [$net getITerms]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set driven $net
+  set index 0
+  foreach point $points {
+    set repeater [clock_buffer ${name}_repeater_$index $repeater_master $point]
+    [$repeater findITerm A] connect $driven
+    set driven [odb::dbNet_create $block ${name}_repeated_$index]
+    [$repeater findITerm Y] connect $driven
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  puts [format "%s: %d repeaters to %.0f um" [$port getName] [llength $points] $far_x]
+}
+global_connect
 
 detailed_placement
 check_placement -verbose

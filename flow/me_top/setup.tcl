@@ -56,6 +56,8 @@ set lockup_master DLLx2_ASAP7_75t_R
 # placement
 set placement_density 0.6
 set port_density 0.3
+set repeater_master BUFx12f_ASAP7_75t_R
+set repeater_pitch 150.0
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -73,4 +75,5 @@ set hold_buffer_percent 50
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.25 M3 0.15 M4-M7 0.10}
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
