@@ -127,14 +127,16 @@ scan_stitch_chains $scan_chains scan_in scan_out $parts $lockup_master
 global_connect
 
 global_placement -timing_driven -density $placement_density
+buffer_ports
 estimate_parasitics -placement
 
 repair_design
 
 # The scan inputs are constant under case analysis in this mode, so repair sees no slew
 # on their nets, which run from the west edge to the first flop of each chain, up to
-# 600 um away, and must meet the limit in shift mode. Each far one gets repeaters up the
-# strip to the spine and along it.
+# 600 um away, and must meet the limit in shift mode. Each gets repeaters up the strip to
+# the spine and along it to its first flop. The two in the strip also give the near
+# chains the delay that shift-mode hold needs, which case analysis keeps from repair.
 set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
 set strip_x [expr {[microns $first_column] / 2}]
 foreach port [$block getBTerms] {
@@ -146,9 +148,6 @@ foreach port [$block getBTerms] {
   set far_x 0
   foreach iterm [$net getITerms] {
     set far_x [expr {max($far_x, [clock_pin_x $iterm])}]
-  }
-  if {$far_x < $repeater_pitch} {
-    continue
   }
   set points [list [list $strip_x $port_y] [list $strip_x $spine_y]]
   for {set x [expr {$strip_x + $repeater_pitch}]} {$x < $far_x} {set x [expr {$x + $repeater_pitch}]} {
