@@ -3,8 +3,8 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth/me_top.v
 TOP_SDC ?= constraints/me_top.func.sdc
 TOP_FLOW := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/me_top/setup.tcl tools/pnr_hooks.tcl
 
-# the partition's abstract and timing views, from its placement until its routed views exist
-PART_VIEWS ?= $(PART_BUILD)/abstract
+# the partition's abstract and timing views
+PART_VIEWS ?= $(PART_BUILD)/views
 PART_VIEW_FILES = $(wildcard $(PART_VIEWS)/me_part.lef $(PART_VIEWS)/me_part_*.lib)
 TOP_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP_BUILD) \
 	PART_VIEWS=$(PART_VIEWS)

@@ -130,7 +130,9 @@ global_placement -timing_driven -density $placement_density
 buffer_ports
 estimate_parasitics -placement
 
-repair_design
+# The scan enable's tree, which is not repaired again after routing, came out up to 14 ps
+# over the 320 ps limit once routed, so repair keeps a margin.
+repair_design -slew_margin $slew_margin
 
 # The scan inputs are constant under case analysis in this mode, so repair sees no slew
 # on their nets, which run from the west edge to the first flop of each chain, up to

@@ -8,7 +8,7 @@ set build_dir [flow_setting BUILD_DIR $project_dir/build/me_top]
 set netlist [flow_setting NETLIST $build_dir/synth/me_top.v]
 set sdc_file [flow_setting SDC $project_dir/constraints/me_top.func.sdc]
 set platform_dir [flow_setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set part_views [flow_setting PART_VIEWS $project_dir/build/me_part/abstract]
+set part_views [flow_setting PART_VIEWS $project_dir/build/me_part/views]
 
 source $flow_dir/lib/clock.tcl
 
@@ -56,6 +56,7 @@ set lockup_master DLLx2_ASAP7_75t_R
 # placement
 set placement_density 0.6
 set port_density 0.3
+set slew_margin 15
 set repeater_master BUFx12f_ASAP7_75t_R
 set repeater_pitch 150.0
 
