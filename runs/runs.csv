@@ -10,3 +10,9 @@ place-2,5021df8,me_part,global placement,6,10.1,0,,,,9408,50956,outline 218.65 x
 place-2,5021df8,me_part,global route,6,-10.1,-35.6,,227,,,,logic column and SAD-column sums; record place-2.rst
 place-2,5021df8,me_top,global placement,6,96.3,0,,,,,13144,die 943.11 x 297.81 um; record place-2.rst
 place-2,5021df8,me_top,global route,6,8.2,0,,225,,,,spread over the slice positions; record place-2.rst
+top-1,732de7e,me_top,global placement,6,6.0,0,,,,,,stand-in partition views; record top-1.rst
+top-1,732de7e,me_top,clock tree,6,2.8,0,10.0,,,,,registers 615 to 630 ps at SS; partition pins 414 ps; record top-1.rst
+top-1,732de7e,me_top,global route,6,8.4,0,10.2,2,,,,stand-in partition views; record top-1.rst
+top-1,732de7e,me_top,detailed route,6,,,,,27,,,metal spacing at the partition pins; record top-1.rst
+top-1,732de7e,me_top,final,6,-8.0,-8.0,10.3,,27,3136,21009,extracted; result chain from the partition pins; record top-1.rst
+top-1,8697abf,me_top,detailed route,6,,,,4,3495,,,partition views as written; shorts at every pin; extraction refused; record top-1.rst
