@@ -58,13 +58,12 @@ foreach inst [$block getInsts] {
 # outline
 # Five face-to-face macro pairs stand along the north edge, and a logic column splits
 # them after the third pair, so that the eight banks lie two pairs to either side of the
-# shifter. The column is a whole number of half strap pitches wide, which keeps the M5
-# straps out of the pin channels east of it. The width comes from the aspect ratio and
+# shifter. The column is a whole number of pairs wide, which keeps the M5 straps out
+# of the pin channels east of it. The width comes from the aspect ratio and
 # the height from the cell area at the target utilization, in whole rows.
 set macro_width [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu)}]
 set macro_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $macro_width + $pin_channel}]
-set strap_pitch [expr {$pair_width / 4}]
 set site [[$db findMaster $tap_master] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -82,8 +81,8 @@ set tap_area 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set free_area [expr {($cell_area * (1 + $placement_growth) + $tap_area) / $target_utilization}]
   set total_area [expr {$free_area + $macro_area}]
-  set steps [expr {round((sqrt($aspect_ratio * $total_area) - 5 * $pair_width) / ($strap_pitch / 2))}]
-  set column_width [expr {$steps * $strap_pitch / 2}]
+  set steps [expr {max(1, round((sqrt($aspect_ratio * $total_area) - 5 * $pair_width) / $pair_width))}]
+  set column_width [expr {$steps * $pair_width}]
   set core_width [expr {$site_width * ceil((5 * $pair_width + $column_width) / $site_width)}]
   set core_height [expr {$row_height * ceil($total_area / $core_width / $row_height)}]
   set strip_rows [expr {floor(($core_height - $macro_height - $row_halo) / $row_height)}]
@@ -162,15 +161,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Straps are kept sparse on M5 because every SRAM pin is carried to the logic
-# strip over its own macro on that layer. Four straps fall on each pair and
-# none in a pin channel.
+# Every SRAM pin is carried to the logic strip over its own macro on M5, so M5
+# straps stand over the macros and never in a pin channel, two of each supply over
+# each macro. With one of each, and M6 straps 10.8 um apart, the clock buffers at
+# the logic column's corners saw 2.3% of drop, mostly along the rails between the
+# M5 straps. The M6 straps of each supply lie 5.4 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2 - 0.12}] -offset 2.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+foreach offset [list 1.0 9.36 [expr {$macro_width + $pin_channel + 1.0}] [expr {$macro_width + $pin_channel + 9.36}]] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $pair_width -spacing 4.06 -offset $offset
+}
+
+# The logic column has no pin channel and its rows end at macro backs, so it gets a
+# strap of each supply at its middle and one near each edge where the pattern leaves
+# a row end 4 to 6 um from the nearest strap of that supply.
+set column_x [expr {$column_after_pair * $pair_width}]
+foreach {net offset} [list VDD 1.5 VDD [expr {$macro_width + 0.3}] VSS [expr {$macro_width + 2.4}] \
+    VSS [expr {$column_width - 1.6}]] {
+  add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch $core_width \
+    -offset [expr {$column_x + $offset}]
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -27,6 +27,9 @@ global_placement -density $placement_density -skip_routability
 
 scan_stitch_chains $scan_chains scan_in scan_out
 
+# every port gets a buffer of its own, the stitched scan ports too
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Each bit of write data goes to the same pin of all nine window and current-CTU SRAMs,
 # and is kept as one net, so that it crosses the macros as one M6 trunk. Timing repair
 # would split it into a buffer chain per pin channel and overfill M6 over the macros.
@@ -36,7 +39,7 @@ puts "write data nets kept whole: [llength $write_nets]"
 
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 
 # The SAD columns' sums end in a ripple of single-drive full adders, and in some
 # placements the last one drives a long wire and misses by 100 ps, so setup is repaired

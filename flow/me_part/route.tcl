@@ -20,7 +20,7 @@ report_overflow $stage_dir/congestion.rpt $stage_dir/overflow.txt
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -42,11 +42,18 @@ set pin_start 2.0
 set pin_pitch_tracks 8
 
 # scan
+# The constraints leave the scan enable and chain inputs free in the flow, so that shift
+# paths from the ports get hold repair and the views carry their arcs.
 set scan_chains 8
 set scan_exclude {}
+set ::scan_enable_free 1
 
 # placement
+# The write data nets are kept whole, so only their drivers can be sized, and sign-off's
+# extraction read two of them 10% over the slew limit that the estimate met.
 set placement_density 0.72
+set port_buffer BUFx2_ASAP7_75t_R
+set slew_margin 15
 set mouth_band 5.0
 set mouth_density 50
 
