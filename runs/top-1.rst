@@ -131,15 +131,18 @@ without fill and taps. Run ``place-2`` had 225 tracks of overflow and
 
 The setup miss is on the result chain, from a partition's result pins to
 the chain slice of its column. The view gives ``res_data`` a
-clock-to-output of 752 ps at SS with a 170 ps slew, and the hold margin at
+clock-to-output of 751 ps at SS with a 168 ps slew, and the hold margin at
 FF puts hold buffers on the same paths:
 
 .. code-block:: text
 
-   751.6 1236.5 v u_part5/res_data[27] (me_part)
-   150.0 1386.4 v _22819_/Y (AO332x2_ASAP7_75t_R)
-    40.7 1521.1 v hold9763/Y (BUFx4_ASAP7_75t_R)
-                 -23.4   slack (VIOLATED)
+   750.6 1223.9 v u_part5/res_data[27] (me_part)
+   141.5 1365.4 v _22819_/Y (AO332x2_ASAP7_75t_R)
+    49.4 1414.8 v _22820_/Y (AO32x1_ASAP7_75t_L)
+    42.1 1456.8 v hold8332/Y (BUFx4_ASAP7_75t_R)
+    30.1 1486.9 v hold7486/Y (BUFx2_ASAP7_75t_R)
+    28.3 1515.2 v hold7869/Y (BUFx2_ASAP7_75t_R)
+                 -8.0   slack (VIOLATED)
 
 Paths into the partitions keep 96 ps of setup and 82 ps of hold at FF.
 
