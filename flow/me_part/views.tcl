@@ -8,8 +8,14 @@ file mkdir $stage_dir
 read_db $build_dir/final/$design.odb
 
 # Everything below M7 is closed over the partition, so the top crosses it on M7 only.
+# The layout tool can keep the real shapes along the edge, so that the top reaches the
+# pins, which a fully closed layer would cover.
 if {$corners eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+  set abstract_args [tool_args write_abstract_lef]
+  if {$abstract_args eq ""} {
+    set abstract_args -bloat_occupied_layers
+  }
+  write_abstract_lef {*}$abstract_args $stage_dir/$design.lef
 }
 
 # views carry no driving cell, since its delay would count in every arc
