@@ -97,17 +97,17 @@ early-part: $(BUILD)/me_part/place/me_part.def
 early-top: $(BUILD)/me_top/synth/me_top.v
 	signoff run signoff/me_top.toml --early $< --out $(BUILD)/signoff/early_top
 
-# reference model, sources, lock, benches and mutants
+# reference model, sources, lock, benches, mutants and coverage
 # each sign-off run has its own folder, since a run empties it first
 model-test:
 	python3 -m pytest -q model
 
 function-part:
-	signoff run signoff/me_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/me_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff/function_part
 
 function-top:
-	signoff run signoff/me_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/me_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff/function_top
 
 bench: function-part function-top
@@ -133,3 +133,66 @@ test: ci
 
 clean-synth:
 	rm -rf $(BUILD)/me_part/synth $(BUILD)/me_top/synth $(REAL_BUILD)/me_part/eq
+
+# sign-off
+# Every level is rebuilt to GDS and judged whole by the sign-off command, the partition
+# first, since the top's run needs the partition's to stand on the same GDS. The own
+# checks run after the command, and each one's failure is reported without stopping
+# the others.
+SIGNOFF_OUT := $(BUILD)/signoff
+RECORD ?=
+
+.PHONY: signoff signoff-part signoff-top flat-timing flat-timing-selftest ir-split ir-split-selftest
+
+signoff-part: layout-part
+	signoff run signoff/me_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_part $(RECORD)
+
+signoff-top: layout-top
+	signoff run signoff/me_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_top $(RECORD)
+
+# flat timing of the whole hierarchy, from the netlists and parasitics that the sign-off
+# runs wrote, in each mode at the slow and fast corners
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+flat_env = FLAT_CORNER=$(2) FLAT_SDC=constraints/me_top.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/me_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/me_top/parasitics/$(2).spef \
+	FLAT_PART_NETLIST=$(SIGNOFF_OUT)/me_part/layout/final.v FLAT_PART_SPEF=$(SIGNOFF_OUT)/me_part/parasitics/$(2).spef \
+	FLAT_REPORT_DIR=$(BUILD)/flat/$(1)_$(2)
+
+# run $(1) with the settings $(2); a run that prints no verdict has failed
+define run_flat
+{ mkdir -p $(BUILD)/flat; env $(2) $(PNR) -exit scripts/flat_timing.tcl >$(BUILD)/flat/$(1).log 2>&1 || status=1; \
+	grep -h '^PASS flat_timing:\|^FAIL flat_timing:\|^  ' $(BUILD)/flat/$(1).log || { tail -n 5 $(BUILD)/flat/$(1).log; status=1; }; \
+	grep -q '^PASS flat_timing:' $(BUILD)/flat/$(1).log || status=1; }
+endef
+
+flat-timing:
+	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+		echo "$(mode) $(corner)"; $(call run_flat,$(mode)_$(corner),$(call flat_env,$(mode),$(corner)));)) exit $$status
+
+# the same check fails on a period that no layout meets
+flat-timing-selftest:
+	@status=0; $(call run_flat,selftest,$(call flat_env,func,SS) \
+		FLAT_SDC='constraints/me_top.func.sdc tests/cases/checks/flat_timing.sdc' FLAT_REPORT_DIR=$(BUILD)/flat/selftest); \
+	if [ $$status -eq 1 ] && grep -q '^FAIL flat_timing:' $(BUILD)/flat/selftest.log; then echo "flat timing fails on its bad input"; \
+	else echo "flat timing passed or broke on its bad input"; exit 1; fi
+
+# each rail's drop at both levels, read from the runs, within the split of the 3%
+ir-split:
+	python3 scripts/ir_split.py $(SIGNOFF_OUT)/me_part/report.json $(SIGNOFF_OUT)/me_top/report.json
+
+# the same check fails on a partition over its share
+ir-split-selftest:
+	@if python3 scripts/ir_split.py tests/cases/checks/ir_split/me_part.json tests/cases/checks/ir_split/me_top.json \
+		>$(BUILD)/ir_split_selftest.log 2>&1; then echo "ir split passed its bad input"; exit 1; \
+	elif grep -q '^FAIL ir_split:' $(BUILD)/ir_split_selftest.log; then echo "ir split fails on its bad input"; \
+	else echo "ir split broke on its bad input"; cat $(BUILD)/ir_split_selftest.log; exit 1; fi
+
+signoff: signoff-part signoff-top
+	@status=0; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing-selftest || status=1; \
+	$(MAKE) check-final-part check-final-top check-selftest || status=1; \
+	$(MAKE) scan-flush-part scan-flush-top reset-x-top netsim-selftest || status=1; \
+	$(MAKE) ir-split ir-split-selftest || status=1; \
+	exit $$status

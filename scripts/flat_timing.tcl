@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] checks.tcl]
+
+set corner [setting FLAT_CORNER]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set part_netlist [setting FLAT_PART_NETLIST]
+set part_spef [setting FLAT_PART_SPEF]
+set sdc_files [setting FLAT_SDC]
+set platform_dir [setting PLATFORM_DIR]
+set report_dir [setting FLAT_REPORT_DIR]
+file mkdir $report_dir
+
+# every Vt at the corner, and the fakeram's typical view
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# the top's netlist with each partition's routed netlist in place of its view
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design me_top
+
+set parts [get_cells -filter "ref_name == me_part" *]
+if {[llength $parts] != 8} {
+  verdict flat_timing [list "[llength $parts] partitions linked"] "expected 8 partitions in the top"
+}
+
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+read_spef $top_spef
+foreach part $parts {
+  read_spef -path [get_full_name $part] $part_spef
+}
+
+# every net inside and between the levels must carry parasitics
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+set stream [open $report_dir/annotation.rpt]
+set annotation [read $stream]
+close $stream
+if {![regexp {(\d+)\s+unannotated} $annotation -> unannotated] && ![regexp -nocase {unannotated[^0-9]*(\d+)} $annotation -> unannotated]} {
+  verdict flat_timing [list "no count in $report_dir/annotation.rpt"] "parasitic annotation unread"
+}
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_ps [expr {$setup * 1e12}]
+set hold_ps [expr {$hold * 1e12}]
+
+set failures {}
+if {$setup < 0} {
+  lappend failures [format "setup slack %.1f ps, see %s/setup.rpt" $setup_ps $report_dir]
+}
+if {$hold < 0} {
+  lappend failures [format "hold slack %.1f ps, see %s/hold.rpt" $hold_ps $report_dir]
+}
+if {$unannotated > 0} {
+  lappend failures "$unannotated nets without parasitics, see $report_dir/annotation.rpt"
+}
+verdict flat_timing $failures [format "setup %.1f ps, hold %.1f ps at %s, %d nets without parasitics" \
+  $setup_ps $hold_ps $corner $unannotated]
