@@ -44,17 +44,33 @@ foreach part $parts {
   read_spef -path [get_full_name $part] $part_spef
 }
 
-# every net inside and between the levels must carry parasitics
+# every loaded net inside and between the levels must carry parasitics; an output
+# left open, such as a half adder's unused carry, has no net to annotate
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
 set stream [open $report_dir/annotation.rpt]
-set annotation [read $stream]
+set lines [split [read $stream] \n]
 close $stream
-if {![regexp {(\d+)\s+unannotated} $annotation -> unannotated] && ![regexp -nocase {unannotated[^0-9]*(\d+)} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated} [lindex $lines 0] -> listed]} {
   verdict flat_timing [list "no count in $report_dir/annotation.rpt"] "parasitic annotation unread"
 }
+set unannotated 0
+foreach line [lrange $lines 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr unannotated
+  }
+}
 
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set setup_ps [expr {$setup * 1e12}]
