@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $build_dir/final
 read_def $stage_dir/$design.def
 
-save_image -width 1600 $stage_dir/$design.png
+save_image -width 800 $stage_dir/$design.png
 
 # the heat map is filled only once the first image has been drawn
 gui::dump_heatmap Placement $stage_dir/density.csv

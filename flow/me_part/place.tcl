@@ -33,9 +33,26 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Each bit of write data goes to the same pin of all nine window and current-CTU SRAMs,
 # and is kept as one net, so that it crosses the macros as one M6 trunk. Timing repair
 # would split it into a buffer chain per pin channel and overfill M6 over the macros.
-set write_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name =~ wd_in*"]]
+set write_nets [lsort -unique [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] \
+  -filter "name =~ wd_in*"]]]
 set_dont_touch $write_nets
 puts "write data nets kept whole: [llength $write_nets]"
+
+# Repair leaves the drivers of kept nets alone, and sign-off read 41 of the INVx4
+# drivers 9% over the slew limit, so every inverter or buffer that drives a write net
+# takes the strongest size of its kind.
+set resized 0
+foreach net $write_nets {
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(INV|BUF)x\d+f?_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> kind vt]} {
+      set strongest [expr {$kind eq "INV" ? "INVx13" : "BUFx16f"}]
+      replace_cell $cell ${strongest}_ASAP7_75t_$vt
+      incr resized
+    }
+  }
+}
+puts "write data drivers resized: $resized"
 
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
