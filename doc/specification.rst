@@ -795,10 +795,11 @@ Floorplan
 Partition
 ---------
 
-The partition outline is redrawn from the area measured at the first
-synthesis to 218.65 x 143.91 µm (1.52:1, run ``place-2``). The first
-placement (run ``place-1``) used an outline of 182.25 x 171.18 µm, whose
-width was set by the macro pairs alone, and is superseded.
+The partition outline is drawn from the area measured at the first
+synthesis and the growth measured after routing, to 218.65 x 146.34 µm
+(1.49:1, run ``route-1``). The outlines of the first placement
+(182.25 x 171.18 µm, run ``place-1``) and of the second
+(218.65 x 143.91 µm, run ``place-2``) are superseded.
 
 The ten macro columns stand along the edge away from the spine: eight
 window banks, the current CTU, and the quarter window over the bitmap,
@@ -807,9 +808,12 @@ signal pins are all on one long edge on M4, so one macro of each pair is
 mirrored and the pair shares one pin channel of about 3 µm. A logic column
 36.44 µm wide splits the pairs after the third, so that two bank pairs
 stand on either side of it, and the pair of the current CTU and the
-quarter window over the bitmap stands at the west end. Elsewhere the backs
-of neighbouring pairs abut. The read-data pins are at the low end of each
-macro edge, facing a logic strip of 59.91 µm that runs the whole width
+quarter window over the bitmap stands at the west end, the bitmap two M4
+pitches below the quarter window, because the quarter window's lowest
+read-data pin lies 48 nm above its lower edge and an abutting macro would
+break the M4 spacing there. Elsewhere the backs of neighbouring pairs
+abut. The read-data pins are at the low end of each
+macro edge, facing a logic strip of 62.34 µm that runs the whole width
 between the macros and the spine-facing edge. The shifter, which takes
 512 bits from four banks and feeds every SAD column, sits below the logic
 column at the centre, and the loader, SAD array, cost unit and tracker
@@ -871,29 +875,31 @@ Outline, strip and column
 
 Standard-cell area after scan insertion and placement must stay at most
 56% of the area not covered by macros in both releases. The cells of the
-first synthesis take 8,392 µm² (run ``columns``), and about 9,420 µm² once
-every flop is swapped for its scan twin (floorplan of run ``place-1``).
-The kit-update ECO adds no area, because no netlist holds a cell that the
-update bans (see Kit update). The outline is sized for 55%, with 1% for
-cells added by placement repair and room for the tap cells:
+first synthesis take 8,392 µm² (run ``columns``), and 9,408 µm² once
+every flop is swapped for its scan twin. The clock tree, hold buffers,
+port buffers and repair add about 6% by the end of routing (9,986 µm²,
+run ``route-1``). The kit-update ECO swaps no cell, because no netlist
+holds a cell that the update bans (see Kit update), so its area comes only
+from the repair that the 10% higher M1 to M4 capacitance calls for. The
+outline is sized for 55% after routing, which leaves about 1% for that
+repair under the 56% limit:
 
 .. code-block:: text
 
-   area outside macros  = (9,420 x 1.01 + about 70) / 0.55  = about 17,400 µm2
-   partition area       = 17,400 + 13,694                   = about 31,100 µm2
-   width at 1.5:1       = sqrt(1.5 x 31,100)                = about 216 µm
-   height               = 31,100 / 216                      = about 144 µm
-   logic column         = 216 - 182.25                      = about 34 µm
-   logic strip          = 144 - 84                          = about 60 µm
+   area outside macros  = (9,408 x 1.06 + about 63) / 0.55  = about 18,250 µm2
+   partition area       = 18,250 + 13,694                   = about 31,950 µm2
+   width at 1.5:1       = sqrt(1.5 x 31,950)                = about 219 µm
+   height               = 31,950 / 219                      = about 146 µm
+   logic column         = 219 - 182.25                      = about 36 µm
+   logic strip          = 146 - 84                          = about 62 µm
 
-The floorplan script makes the column a whole number of half M5 strap
-pitches, so that the straps east of it stay out of the pin channels, and
-the height a whole number of rows, which moves the outline by a few µm.
+The floorplan script makes the column a whole number of macro pairs wide
+(one pair, 36.44 µm), so that the M5 straps east of it stay out of the
+pin channels, and the height a whole number of rows.
 The strip (about 12,960 µm²) and the column (about 2,860 µm²) hold almost
 all the cells, because the pin channels (1,260 µm²) and the space beside
 the bitmap (351 µm²) take few, so cells sit at about 60% locally
-(estimate). In the first placement the utilization was 54.49% (run
-``place-1``), and 54.84% on the redrawn outline (run ``place-2``).
+(estimate). After routing the utilization is 54.90% (run ``route-1``).
 
 Die
 ~~~
@@ -1003,11 +1009,16 @@ and is checked by flat timing of the whole hierarchy (planned).
 Power grid and IR drop
 ======================
 
-The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
-are sparse, four on each macro pair and none in a pin channel, because
-every SRAM pin runs over its own macro on M5. They cross the fakeram's M4
-supply stripes, and the M6 straps (10.8 µm pitch) are the partition's
-supply pins. The top grid has its own rails and M5 and M6 straps where
+The partition grid has M1 and M2 rails and M5 and M6 straps. Every SRAM
+pin runs over its own macro on M5, so no M5 strap stands in a pin
+channel. Two straps of each supply stand over each macro, and the logic
+column has one more of each at its middle and one near each edge, where
+its rows end at macro backs. The M5 straps cross the fakeram's M4 supply
+stripes. The M6 straps, 5.4 µm apart for each supply, are the partition's
+supply pins. With one M5 strap of each supply over each macro and M6
+straps 10.8 µm apart, sign-off read 2.29% of drop at the clock buffers in
+the logic column's corners, most of it along the rails between M5 straps
+(run ``route-1``). The top grid has its own rails and M5 and M6 straps where
 its cells stand, M7 straps every 21.6 µm that reach the partitions' M6
 straps, and M8 and M9 straps over the whole die. It is fed at bump sites
 on M9, each rail every 80 µm.

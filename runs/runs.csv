@@ -16,3 +16,8 @@ top-1,732de7e,me_top,global route,6,8.4,0,10.2,2,,,,stand-in partition views; re
 top-1,732de7e,me_top,detailed route,6,,,,,27,,,metal spacing at the partition pins; record top-1.rst
 top-1,732de7e,me_top,final,6,-8.0,-8.0,10.3,,27,3136,21009,extracted; result chain from the partition pins; record top-1.rst
 top-1,8697abf,me_top,detailed route,6,,,,4,3495,,,partition views as written; shorts at every pin; extraction refused; record top-1.rst
+route-1,66d1502,me_part,clock tree,6,26.0,0,10.0,,,,,latency 236.8 to 251.4 ps; record route-1.rst
+route-1,66d1502,me_part,global route,6,24.8,0,10.4,249,,,,over the 25% reserve with free tracks; record route-1.rst
+route-1,66d1502,me_part,detailed route,6,,,,,0,,,no antenna violation; record route-1.rst
+route-1,66d1502,me_part,final,6,25.0,0,11.1,,0,9953,55964,extracted; utilization 54.72%; record route-1.rst
+signoff-1,c2cdda4,me_part,sign-off,6,65.4,,-54.6,,1,9968,,first whole run: scan-input hold, slew, port buffers, one M4 spacing, drop 2.29%; record route-1.rst
