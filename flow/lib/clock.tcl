@@ -139,3 +139,27 @@ proc clock_delay {pin master count prefix} {
   }
 }
 
+
+# the buffers in line behind an input port, each the only load of the net before it
+proc port_buffers {port} {
+  set buffers {}
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $buffers
+}

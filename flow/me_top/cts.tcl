@@ -88,7 +88,13 @@ set strip_net [clock_net clock_tap_strip]
 [$strip_tap findITerm Y] connect $strip_net
 
 # sinks to taps
-# The partitions' clock pins join their column's tap of the partition tree. Every other
+# The partitions' clock pins join their column's tap of the partition tree, and so does
+# the lockup latch ahead of each partition's chain. On the register tree the latch opened
+# the partitions' insertion delay after their pins, and the slower falling edge of the
+# trunk took about 150 ps more, which left the half cycle into the partition 4 ps short
+# at global route. On the partition's tap it opens half a cycle after the partition's
+# pin, and the top's register or partition that feeds it launches later than it closes.
+# Every other
 # clock pin west of the first column joins the strip's tap, and every other pin the
 # column tap nearest along the spine. Clock gates take the strip's leg ahead of its
 # tap, since their own trees would else come out later than every register.
@@ -101,6 +107,9 @@ foreach iterm $sinks {
   set net $strip_net
   if {[[$inst getMaster] isBlock]} {
     regexp {u_part(\d+)$} [$inst getName] -> index
+    set tap part
+    set net [lindex $part_nets [expr {$index / 2}]]
+  } elseif {[regexp {^scan_lockup_\d+_u_part(\d+)$} [$inst getName] -> index]} {
     set tap part
     set net [lindex $part_nets [expr {$index / 2}]]
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {

@@ -127,6 +127,33 @@ scan_stitch_chains $scan_chains scan_in scan_out $parts $lockup_master
 global_connect
 
 global_placement -timing_driven -density $placement_density
+
+# Each lockup latch stands in the spine row at its partition's clock pin, since the clock
+# tree hangs it on that partition's tap.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set part [$iterm getInst]
+    if {![[$part getMaster] isBlock]} {
+      continue
+    }
+    set x [expr {round([clock_pin_x [$part findITerm clk]] * $dbu) / $site_width * $site_width}]
+    set box [$part getBBox]
+    if {[$box yMin] > [$die yMax] / 2} {
+      set row [expr {[$box yMin] / $row_height - 1}]
+    } else {
+      set row [expr {([$box yMax] + $row_height - 1) / $row_height}]
+    }
+    $inst setLocation $x [expr {$row * $row_height}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  }
+}
+
 buffer_ports
 estimate_parasitics -placement
 
@@ -173,6 +200,17 @@ foreach port [$block getBTerms] {
   puts [format "%s: %d repeaters to %.0f um" [$port getName] [llength $points] $far_x]
 }
 global_connect
+
+# Setup repair sees no timing on these nets and took the repeaters and the port buffer
+# of scan_in[5] out again, so the buffers behind every scan input are held until the
+# last repair of the route stage.
+foreach port [$block getBTerms] {
+  if {[string match scan_in* [$port getName]]} {
+    foreach inst [port_buffers $port] {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 detailed_placement
 check_placement -verbose

@@ -50,6 +50,15 @@ global_route -end_incremental -guide_file $stage_dir/$design.guide \
 route_overflow $stage_dir/congestion_repaired.rpt $stage_dir/overflow_repaired.txt
 check_placement -verbose
 
+# the scan inputs' buffers are free again once repair is over
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[string match scan_in* [$port getName]]} {
+    foreach inst [port_buffers $port] {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
 estimate_parasitics -global_routing
 report_corner_slack $corners
 report_tns -min -digits 1
