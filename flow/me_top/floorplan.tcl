@@ -7,6 +7,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 # partitions by index
 set parts {}
 foreach inst [block_instances] {
@@ -32,6 +39,7 @@ if {[llength $parts] != 8} {
 set part_master [$db findMaster me_part]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
+set part_dbu [$part_master getHeight]
 set site [[$db findMaster $tap_master] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -48,15 +56,82 @@ initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_h
   -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# row origins against the pins
+# The router enters each M5 pin where an M4 or M6 track crosses it, and where that was
+# within about 30 nm of the partition's edge, the M5 it left in the pin ended short and
+# faced the partition's own shapes closer than the end-of-line rule allows. Each row is
+# moved by up to one common pitch of M4 and M6, so that both tracks cross its pins as
+# deep inside as the via's M5 still fits in the pin. The lower row is mirrored, so its
+# tracks count from its upper edge.
+set tech [ord::get_db_tech]
+set pin_depth [[[$part_master findMTerm clk] getBBox] dy]
+set common_pitch 1
+foreach layer_name {M4 M6} {
+  set layer [$tech findLayer $layer_name]
+  set pitch [$layer getPitch]
+  set common_pitch [expr {$common_pitch * $pitch / [gcd $common_pitch $pitch]}]
+  dict set track_origin $layer_name [lindex [[$block findTrackGrid $layer] getGridY] 0]
+  dict set track_pitch $layer_name $pitch
+}
+foreach {layer_name via_name} {M4 VIA45 M6 VIA56} {
+  foreach box [[$tech findVia $via_name] getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+      dict set via_reach $layer_name [$box yMax]
+    }
+  }
+}
+
+# the deepest crossing of a layer's tracks with a pin whose edge lies at y, counted
+# down from the edge for the upper row and up from it for the lower one
+proc pin_crossing {layer_name edge_y upward} {
+  global track_origin track_pitch via_reach pin_depth
+  set origin [dict get $track_origin $layer_name]
+  set pitch [dict get $track_pitch $layer_name]
+  set deepest -1
+  for {set depth 0} {$depth <= $pin_depth - [dict get $via_reach $layer_name]} {incr depth} {
+    set y [expr {$upward ? $edge_y + $depth : $edge_y - $depth}]
+    if {($y - $origin) % $pitch == 0} {
+      set deepest $depth
+    }
+  }
+  return $deepest
+}
+
+set top_origin [expr {round($die_height * $dbu) - $part_dbu}]
+foreach row {upper lower} {
+  set best_shift 0
+  set best_score -1
+  for {set shift 0} {$shift < $common_pitch} {incr shift} {
+    if {$row eq "upper"} {
+      set edge [expr {$top_origin - $shift}]
+      set upward 1
+    } else {
+      set edge [expr {$shift + $part_dbu}]
+      set upward 0
+    }
+    set m4 [pin_crossing M4 $edge $upward]
+    set m6 [pin_crossing M6 $edge $upward]
+    if {$m4 >= 0 && $m6 >= 0 && $m4 + $m6 > $best_score} {
+      set best_score [expr {$m4 + $m6}]
+      set best_shift $shift
+    }
+  }
+  dict set row_y $row [expr {$row eq "upper" ? $top_origin - $best_shift : $best_shift}]
+}
+puts [format "rows at y %.3f and %.3f um, spine %.3f um" [expr {[dict get $row_y lower] / double($dbu)}] \
+  [expr {[dict get $row_y upper] / double($dbu)}] \
+  [expr {([dict get $row_y upper] - [dict get $row_y lower] - $part_dbu) / double($dbu)}]]
+
 # partitions, u_part(2k) above the spine and u_part(2k+1) below it in column k
 foreach entry $parts {
   lassign $entry index inst
   set x [expr {$first_x + ($index / 2) * $column_pitch}]
   if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $part_height}]] \
+    place_macro -macro_name [$inst getName] -location [list $x [expr {[dict get $row_y upper] / double($dbu)}]] \
       -orientation R0 -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location [list $x [expr {[dict get $row_y lower] / double($dbu)}]] \
+      -orientation MX -exact
   }
   $inst setPlacementStatus FIRM
 }
