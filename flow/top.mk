@@ -10,7 +10,7 @@ TOP_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BUI
 	PART_VIEWS=$(PART_VIEWS)
 
 .PHONY: floorplan-top place-top cts-top route-top droute-top fill-top final-top gds-top picture-top \
-	layout-top check-top check-route-top
+	layout-top check-top check-route-top check-final-top
 
 # top
 floorplan-top: $(TOP_BUILD)/floorplan/me_top.odb
@@ -31,7 +31,7 @@ $(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_NETLIST) $(TOP_FLOW) flow/me_top/flo
 
 $(TOP_BUILD)/floorplan/me_top.odb $(TOP_BUILD)/floorplan/me_top.def &: $(TOP_BUILD)/floorplan/inputs.sha256
 	$(call run_stage,me_top,floorplan,$(TOP_ENV))
-	@grep -h "^die\|^scan flops" $(@D)/floorplan.log
+	@grep -h "^die\|^rows\|^scan flops" $(@D)/floorplan.log
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/floorplan/me_top.odb $(TOP_SDC) $(TOP_FLOW) flow/me_top/place.tcl FORCE
 	$(call stamp,$(TOP_BUILD)/floorplan/inputs.sha256 $(TOP_SDC) $(TOP_FLOW) flow/me_top/place.tcl)
@@ -97,7 +97,7 @@ $(TOP_BUILD)/final/me_top.png $(TOP_BUILD)/final/density.png &: $(TOP_BUILD)/fin
 	QT_QPA_PLATFORM=offscreen STAGE=final $(TOP_ENV) $(OPENROAD) -no_splash -exit flow/me_top/picture.tcl \
 		>$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-TOP_CHECKS := channels pins macros layers vt scan spine_demand
+TOP_CHECKS := channels pins macros layers vt scan spine_demand outline
 TOP_CHECK_channels := CHANNEL_MAX=10
 TOP_CHECK_pins := PIN_RULES='ref_* south 0 40.04; cur_* south 0 40.04; md_* north 0 40.04; * west' \
 	PIN_LAYERS='M4 M5 M6 M7'
@@ -106,12 +106,21 @@ TOP_CHECK_layers := MAX_LAYER=M7 SUPPLY_MAX_LAYER=M9
 TOP_CHECK_vt := SLVT_MAX=35
 TOP_CHECK_scan := SCAN_CHAINS=8 SCAN_EXCLUDE='*_sync.first_stage* *_sync.second_stage*'
 TOP_CHECK_spine_demand :=
+TOP_CHECK_outline := ASPECT_MIN=2.7 ASPECT_MAX=3.3
 
 check-top: $(TOP_BUILD)/place/me_top.def
 	@mkdir -p $(TOP_BUILD)/checks; status=0; \
 	$(foreach check,$(TOP_CHECKS),$(call run_check,$(check),$<,$(TOP_CHECK_$(check)) \
 		CHECK_LEFS=$(PART_VIEWS)/me_part.lef \
 		$(if $(filter layers,$(check)),CHECK_LAYER_SETTINGS=$(TOP_BUILD)/place/routing_layers.txt),$(TOP_BUILD)/checks/$(check).log);) \
+	exit $$status
+
+# the same checks on the routed and filled layout
+check-final-top: $(TOP_BUILD)/final/me_top.def
+	@mkdir -p $(TOP_BUILD)/checks/final; status=0; \
+	$(foreach check,$(TOP_CHECKS),$(call run_check,$(check),$<,$(TOP_CHECK_$(check)) \
+		CHECK_LEFS=$(PART_VIEWS)/me_part.lef \
+		$(if $(filter layers,$(check)),CHECK_LAYER_SETTINGS=$(TOP_BUILD)/place/routing_layers.txt),$(TOP_BUILD)/checks/final/$(check).log);) \
 	exit $$status
 
 check-route-top: $(TOP_BUILD)/route/me_top.def $(TOP_BUILD)/route/me_top.guide
