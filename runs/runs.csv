@@ -21,3 +21,8 @@ route-1,66d1502,me_part,global route,6,24.8,0,10.4,249,,,,over the 25% reserve w
 route-1,66d1502,me_part,detailed route,6,,,,,0,,,no antenna violation; record route-1.rst
 route-1,66d1502,me_part,final,6,25.0,0,11.1,,0,9953,55964,extracted; utilization 54.72%; record route-1.rst
 signoff-1,c2cdda4,me_part,sign-off,6,65.4,,-54.6,,1,9968,,first whole run: scan-input hold, slew, port buffers, one M4 spacing, drop 2.29%; record route-1.rst
+top-2,8a6fe45,me_top,global placement,6,-87.1,-87.1,,,,,17219,lockup latch paths under ideal clocks; new partition views; record top-2.rst
+top-2,8a6fe45,me_top,clock tree,6,0.0,0,10.0,,,,,latches on the partition taps; record top-2.rst
+top-2,8a6fe45,me_top,global route,6,0.0,0,12.9,1,,,,record top-2.rst
+top-2,8a6fe45,me_top,detailed route,6,,,,,31,,,pins west of x = 30 um in the partition; record top-2.rst
+top-2,8a6fe45,me_top,final,6,0.0,0,10.1,,31,,23506,extracted; sign-off slack met (hold +10.7 ps); slew over at scan_in_7_repeater_3; record top-2.rst
