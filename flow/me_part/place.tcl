@@ -38,9 +38,10 @@ set write_nets [lsort -unique [get_nets -of_objects [get_pins -of_objects [get_c
 set_dont_touch $write_nets
 puts "write data nets kept whole: [llength $write_nets]"
 
-# Repair leaves the drivers of kept nets alone, and sign-off read 41 of the INVx4
+# Repair leaves the slew of kept nets alone, and sign-off read 41 of the INVx4
 # drivers 9% over the slew limit, so every inverter or buffer that drives a write net
-# takes the strongest size of its kind.
+# takes the strongest size of its kind and is kept, since later repairs for area had
+# sized them back down.
 set resized 0
 foreach net $write_nets {
   foreach pin [get_pins -of_objects $net -filter "direction == output"] {
@@ -48,6 +49,7 @@ foreach net $write_nets {
     if {[regexp {^(INV|BUF)x\d+f?_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> kind vt]} {
       set strongest [expr {$kind eq "INV" ? "INVx13" : "BUFx16f"}]
       replace_cell $cell ${strongest}_ASAP7_75t_$vt
+      set_dont_touch $cell
       incr resized
     }
   }
