@@ -12,7 +12,7 @@ set upper_bottom [$die yMax]
 set columns {}
 foreach inst [blocks $block] {
   set box [$inst getBBox]
-  if {[$box yMin] == [$die yMin]} {
+  if {[$box yMin] < ([$die yMin] + [$die yMax]) / 2} {
     set lower_top [expr {max($lower_top, [$box yMax])}]
     continue
   }

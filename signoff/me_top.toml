@@ -40,26 +40,26 @@ workload = "test=workload"
 # bumps on M9, each rail every 80 um and the rails staggered by 40 um, as the
 # floorplan places the M9 straps under them
 sources.VDD = [
-  ["M9", 60.00, 48.91], ["M9", 60.00, 128.91], ["M9", 60.00, 208.91], ["M9", 140.00, 48.91],
-  ["M9", 140.00, 128.91], ["M9", 140.00, 208.91], ["M9", 220.00, 48.91], ["M9", 220.00, 128.91],
-  ["M9", 220.00, 208.91], ["M9", 300.00, 48.91], ["M9", 300.00, 128.91], ["M9", 300.00, 208.91],
-  ["M9", 380.00, 48.91], ["M9", 380.00, 128.91], ["M9", 380.00, 208.91], ["M9", 460.00, 48.91],
-  ["M9", 460.00, 128.91], ["M9", 460.00, 208.91], ["M9", 540.00, 48.91], ["M9", 540.00, 128.91],
-  ["M9", 540.00, 208.91], ["M9", 620.00, 48.91], ["M9", 620.00, 128.91], ["M9", 620.00, 208.91],
-  ["M9", 700.00, 48.91], ["M9", 700.00, 128.91], ["M9", 700.00, 208.91], ["M9", 780.00, 48.91],
-  ["M9", 780.00, 128.91], ["M9", 780.00, 208.91], ["M9", 860.00, 48.91], ["M9", 860.00, 128.91],
-  ["M9", 860.00, 208.91], ["M9", 940.00, 48.91], ["M9", 940.00, 128.91], ["M9", 940.00, 208.91]
+  ["M9", 60.00, 51.34], ["M9", 60.00, 131.34], ["M9", 60.00, 211.34], ["M9", 140.00, 51.34],
+  ["M9", 140.00, 131.34], ["M9", 140.00, 211.34], ["M9", 220.00, 51.34], ["M9", 220.00, 131.34],
+  ["M9", 220.00, 211.34], ["M9", 300.00, 51.34], ["M9", 300.00, 131.34], ["M9", 300.00, 211.34],
+  ["M9", 380.00, 51.34], ["M9", 380.00, 131.34], ["M9", 380.00, 211.34], ["M9", 460.00, 51.34],
+  ["M9", 460.00, 131.34], ["M9", 460.00, 211.34], ["M9", 540.00, 51.34], ["M9", 540.00, 131.34],
+  ["M9", 540.00, 211.34], ["M9", 620.00, 51.34], ["M9", 620.00, 131.34], ["M9", 620.00, 211.34],
+  ["M9", 700.00, 51.34], ["M9", 700.00, 131.34], ["M9", 700.00, 211.34], ["M9", 780.00, 51.34],
+  ["M9", 780.00, 131.34], ["M9", 780.00, 211.34], ["M9", 860.00, 51.34], ["M9", 860.00, 131.34],
+  ["M9", 860.00, 211.34], ["M9", 940.00, 51.34], ["M9", 940.00, 131.34], ["M9", 940.00, 211.34]
 ]
 sources.VSS = [
-  ["M9", 20.00, 88.91], ["M9", 20.00, 168.91], ["M9", 20.00, 248.91], ["M9", 100.00, 88.91],
-  ["M9", 100.00, 168.91], ["M9", 100.00, 248.91], ["M9", 180.00, 88.91], ["M9", 180.00, 168.91],
-  ["M9", 180.00, 248.91], ["M9", 260.00, 88.91], ["M9", 260.00, 168.91], ["M9", 260.00, 248.91],
-  ["M9", 340.00, 88.91], ["M9", 340.00, 168.91], ["M9", 340.00, 248.91], ["M9", 420.00, 88.91],
-  ["M9", 420.00, 168.91], ["M9", 420.00, 248.91], ["M9", 500.00, 88.91], ["M9", 500.00, 168.91],
-  ["M9", 500.00, 248.91], ["M9", 580.00, 88.91], ["M9", 580.00, 168.91], ["M9", 580.00, 248.91],
-  ["M9", 660.00, 88.91], ["M9", 660.00, 168.91], ["M9", 660.00, 248.91], ["M9", 740.00, 88.91],
-  ["M9", 740.00, 168.91], ["M9", 740.00, 248.91], ["M9", 820.00, 88.91], ["M9", 820.00, 168.91],
-  ["M9", 820.00, 248.91], ["M9", 900.00, 88.91], ["M9", 900.00, 168.91], ["M9", 900.00, 248.91]
+  ["M9", 20.00, 91.34], ["M9", 20.00, 171.34], ["M9", 20.00, 251.34], ["M9", 100.00, 91.34],
+  ["M9", 100.00, 171.34], ["M9", 100.00, 251.34], ["M9", 180.00, 91.34], ["M9", 180.00, 171.34],
+  ["M9", 180.00, 251.34], ["M9", 260.00, 91.34], ["M9", 260.00, 171.34], ["M9", 260.00, 251.34],
+  ["M9", 340.00, 91.34], ["M9", 340.00, 171.34], ["M9", 340.00, 251.34], ["M9", 420.00, 91.34],
+  ["M9", 420.00, 171.34], ["M9", 420.00, 251.34], ["M9", 500.00, 91.34], ["M9", 500.00, 171.34],
+  ["M9", 500.00, 251.34], ["M9", 580.00, 91.34], ["M9", 580.00, 171.34], ["M9", 580.00, 251.34],
+  ["M9", 660.00, 91.34], ["M9", 660.00, 171.34], ["M9", 660.00, 251.34], ["M9", 740.00, 91.34],
+  ["M9", 740.00, 171.34], ["M9", 740.00, 251.34], ["M9", 820.00, 91.34], ["M9", 820.00, 171.34],
+  ["M9", 820.00, 251.34], ["M9", 900.00, 91.34], ["M9", 900.00, 171.34], ["M9", 900.00, 251.34]
 ]
 
 # The partition is hardened once and placed eight times. Its mutants are drawn
