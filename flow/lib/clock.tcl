@@ -18,8 +18,10 @@ proc clock_buffer {name master point} {
   return $inst
 }
 
+# A net takes its driver's name with a suffix, since a netlist reader refuses an
+# instance and a net of the same name.
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
