@@ -123,8 +123,14 @@ check marked planned has not been made yet.
        without overflow in the spine failed in run ``place-1`` (1,227
        tracks, mostly in the west spine next to column 0). On the redrawn
        die of run ``place-2`` (spine 9.99 µm, channels 9.50 µm, 53 to 57%
-       of 567 free tracks per cut) it overflows 225 tracks spread over the
-       slice positions, none in the west strip; still open.
+       of 567 free tracks per cut) it overflowed 225 tracks at the slice
+       positions. With less router reserve on the layers that hold no pins
+       (run ``top-1``), and on the die of run ``top-2`` (spine 9.87 µm, at
+       most 345 signals on 562 free tracks per cut), global route leaves
+       one track over, and detailed routing leaves no fault in the spine.
+       The 31 faults that remain lie at three partition pins per column
+       (run ``top-2``), so the finding stays open on the pin edge, not on
+       the spine.
    * - 10
      - Logic strip far denser than 56%
      - Ten macro columns with side channels leave a 30 µm strip, where the
@@ -134,9 +140,13 @@ check marked planned has not been made yet.
        their own macro on M5 and M6, a 39 µm strip at about 69%.
      - Partition global route without overflow failed in run ``place-1``
        (154 tracks at the mouths of the pin channels, on an outline of
-       182.25 x 171.18 µm). On the redrawn outline of run ``place-2``
-       (218.65 x 143.91 µm) it overflows 227 tracks at the logic column;
-       still open.
+       182.25 x 171.18 µm), and overflowed 227 tracks at the logic column
+       in run ``place-2`` (218.65 x 143.91 µm). On the outline of run
+       ``route-1`` (218.65 x 146.34 µm, 54.90% after routing) global
+       route exceeds the router's 25% reserve by 320 tracks, every such
+       edge with free tracks left, and detailed routing of the strip and
+       the column ends with no violation, which sign-off's routing check
+       confirms (run ``signoff-2``).
    * - 11
      - Kit-update ECO raises utilization in a frozen outline
      - Each x1 sequential cell grows by one site. 6,400 to 10,000 flops add
