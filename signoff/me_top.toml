@@ -69,3 +69,44 @@ sources.VSS = [
 [[mutants.keep]]
 module = "me_part"
 reason = "inside the hardened partition, whose own bench judges its mutants"
+
+# resets, asserted asynchronously and released by each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_core_sync.first_stage"]
+reason = "the core reset input is asynchronous; its synchronizer releases the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axil_aresetn"]
+to = ["u_reset_ctrl.u_register_hold_sync.first_stage", "u_reset_ctrl.u_register_sync.first_stage"]
+reason = "the register reset input is asynchronous; its synchronizers release the register domain and the divider hold"
+
+# lockup latches of the top's scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ahead of each partition's scan chain, inserted with the chains, holds shift data for the half cycle between the top's and the partition's clock"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every register access completes, so both responses are always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wstrb[1]"]
+reason = "byte 1 of every writable register is reserved, so its data and strobe are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["rc_data[18]", "rc_data[19]", "rc_data[20]", "rc_data[21]", "rc_data[22]", "rc_data[23]", "rc_data[24]", "rc_data[25]"]
+reason = "bits 25 to 18 of a rate-control word are unused in every message kind and are not read"
