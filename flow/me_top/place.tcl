@@ -102,11 +102,14 @@ fence south_ports [list 0 0 $first_column $south_top] $south
 fence north_ports [list 0 $north_bottom $first_column [$die yMax]] $north
 
 # spine between the rows of partitions
-set spine_bottom 0
+# The lower row stands 37 nm above the die's edge for pin access, so the rows are told
+# apart by the die's middle.
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_bottom [$die yMin]
 set spine_top [$die yMax]
 foreach inst [block_instances] {
   set box [$inst getBBox]
-  if {[$box yMin] > [$die yMin]} {
+  if {[$box yMin] > $die_middle} {
     set spine_top [expr {min($spine_top, [$box yMin])}]
   } else {
     set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
@@ -164,8 +167,17 @@ repair_design -slew_margin $slew_margin
 # The scan inputs are constant under case analysis in this mode, so repair sees no slew
 # on their nets, which run from the west edge to the first flop of each chain, up to
 # 600 um away, and must meet the limit in shift mode. Each gets repeaters up the strip to
-# the spine and along it to its first flop. The two in the strip also give the near
-# chains the delay that shift-mode hold needs, which case analysis keeps from repair.
+# the spine and along it to its first flop. Case analysis also keeps shift-mode hold from
+# repair, and the chains that start in the strip missed it by up to 8 ps at FF, so a few
+# delay buffers follow the port's repeater on every scan input.
+proc chain_buffer {name master point net} {
+  set buffer [clock_buffer $name $master $point]
+  [$buffer findITerm A] connect $net
+  set driven [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$buffer findITerm Y] connect $driven
+  return $driven
+}
+
 set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
 set strip_x [expr {[microns $first_column] / 2}]
 foreach port [$block getBTerms] {
@@ -184,13 +196,13 @@ foreach port [$block getBTerms] {
   }
   set loads [$net getITerms]
   set name [string map {[ _ ] {}} [$port getName]]
-  set driven $net
-  set index 0
-  foreach point $points {
-    set repeater [clock_buffer ${name}_repeater_$index $repeater_master $point]
-    [$repeater findITerm A] connect $driven
-    set driven [odb::dbNet_create $block ${name}_repeated_$index]
-    [$repeater findITerm Y] connect $driven
+  set driven [chain_buffer ${name}_repeater_0 $repeater_master [lindex $points 0] $net]
+  for {set index 0} {$index < $scan_delay_buffers} {incr index} {
+    set driven [chain_buffer ${name}_delay_$index $delay_buffer [lindex $points 0] $driven]
+  }
+  set index 1
+  foreach point [lrange $points 1 end] {
+    set driven [chain_buffer ${name}_repeater_$index $repeater_master $point $driven]
     incr index
   }
   foreach iterm $loads {
