@@ -26,3 +26,7 @@ top-2,8a6fe45,me_top,clock tree,6,0.0,0,10.0,,,,,latches on the partition taps; 
 top-2,8a6fe45,me_top,global route,6,0.0,0,12.9,1,,,,record top-2.rst
 top-2,8a6fe45,me_top,detailed route,6,,,,,31,,,pins west of x = 30 um in the partition; record top-2.rst
 top-2,8a6fe45,me_top,final,6,0.0,0,10.1,,31,,23506,extracted; sign-off slack met (hold +10.7 ps); slew over at scan_in_7_repeater_3; record top-2.rst
+top-3,ae6e897,me_top,global placement,6,-87.1,-87.1,,,,,17267,lockup latch paths under ideal clocks; record top-3.rst
+top-3,ae6e897,me_top,global route,6,0.0,0,10.4,0,,,,record top-3.rst
+top-3,ae6e897,me_top,detailed route,6,,,,,31,,,three pins a partition at the merged pin edge; record top-3.rst
+top-3,ae6e897,me_top,final,6,0.0,0,12.8,,31,,23171,extracted; sign-off slack and electrical met (hold +12.6 ps); record top-3.rst
