@@ -150,15 +150,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The package feeds each supply at bumps on M9, each rail every 80 um along x and y and
 # the two rails staggered by half that, so each M9 strap runs under a column of its own
-# rail's bumps.
+# rail's bumps. M9 is thin, and with M8 straps 40 um apart each bump's current ran up
+# to 20 um along a 1.6 um strap, which alone took about 100 mV, so the M9 straps are
+# 6 um wide and an M8 strap of each supply lies every 10 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_pitch / 8}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {$bump_pitch / 8}] -offset [expr {$bump_pitch / 32}]
+add_pdn_stripe -grid core -layer M9 -width 6.0 -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
