@@ -106,3 +106,31 @@ What followed each failure, and what was judged after it:
 
 Not rerun whole after these fixes: the top's layout of commit d40f9f2 was
 judged by ``--only slack,electrical,ir`` on a scratch build only.
+
+Own checks
+----------
+
+The project's own checks ran from their make targets on the same layouts,
+after both runs:
+
+=====================  =====================================================
+target                 result
+=====================  =====================================================
+flat-timing            PASS in both modes at SS and FF, from the runs'
+                       netlists and parasitics: functional hold +22.6 ps
+                       (SS) and +9.9 ps (FF), setup met with the lockup
+                       latches borrowing; shift hold +19.5 and +5.8 ps
+check-final-part       PASS: utilization 54.72%, channels, pins, macros,
+                       layers, Vt (4.2% SLVT), scan, outline 1.49:1
+check-final-top        PASS: channels (spine 9.87 um), pins, macros,
+                       layers, Vt (8.5% SLVT), scan, spine demand (at most
+                       345 signals on 562 tracks), outline 3.12:1
+scan-flush-part, -top  PASS: every chain gave back its 64 bits; top chains
+                       of 14,593 to 14,602 flops through all partitions
+reset-x-top            PASS: 14 control outputs known in each of 500 cycles
+                       after reset
+ir-split               FAIL, from the top's drop
+=====================  =====================================================
+
+Each check failed on its own bad input (``check-selftest``,
+``flat-timing-selftest``, ``netsim-selftest``, ``ir-split-selftest``).

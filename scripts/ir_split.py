@@ -38,9 +38,10 @@ def main(part_report, top_report):
         print("FAIL ir_split: a level's drop could not be read")
         return 1
 
-    # the top must be fed at its bumps, not over every pin shape
-    if not any("bump" in note for note in top_notes):
-        failures.append("the top's ir note names no bump sites: " + "; ".join(top_notes))
+    # the top must be fed at its bumps, given as the configuration's sources, not over
+    # every pin shape
+    if not any("power.sources" in note for note in top_notes):
+        failures.append("the top is not fed at its bumps: " + "; ".join(top_notes))
 
     lines = []
     for rail in sorted(set(part) | set(top)):
