@@ -829,7 +829,7 @@ The partition routes signals on M1 to M6.
 Top
 ---
 
-The die is 943.11 x 297.81 µm (3.17:1, run ``place-2``), with two rows of four
+The die is 943.11 x 302.67 µm (3.12:1, run ``top-2``), with two rows of four
 partitions on a horizontal spine. Spine column k (0 to 3, west to east)
 holds partition 2k in the upper row and partition 2k + 1 in the lower row,
 which is mirrored about the x axis so that every partition's pin edge
@@ -906,9 +906,12 @@ Die
 
 Four partition columns at a pitch of 228.15 µm (218.65 µm and a 9.50 µm
 channel) span 3 x 228.15 + 218.65 = 903.1 µm, and the 40 µm west strip
-brings this to 943.11 µm. Two rows and the 9.99 µm spine give
-2 x 143.91 + 9.99 = 297.81 µm, which makes the die 3.17:1 (run
-``place-2``). The partitions are about 1.5:1
+brings this to 943.11 µm. Two rows and the spine, a whole number of rows
+of at least 9.9 µm, give 302.67 µm, which makes the die 3.12:1 (run
+``top-2``). The lower row stands 37 nm above the die's edge and the upper
+row 0.192 µm below its track-aligned place, so that the top's M4 and M6
+tracks cross the partitions' M5 pins as deep as a via still fits, which
+leaves a 9.87 µm spine. The partitions are about 1.5:1
 because a 3:1 die of two rows of four needs that shape once the spine is a
 channel of at most 10 µm.
 
