@@ -908,8 +908,7 @@ Four partition columns at a pitch of 228.15 µm (218.65 µm and a 9.50 µm
 channel) span 3 x 228.15 + 218.65 = 903.1 µm, and the 40 µm west strip
 brings this to 943.11 µm. Two rows and the spine, a whole number of rows
 of at least 9.9 µm, give 302.67 µm, which makes the die 3.12:1 (run
-``top-2``). The lower row stands 37 nm above the die's edge and the upper
-row 0.192 µm below its track-aligned place, so that the top's M4 and M6
+``top-2``). The rows stand at y = 0.037 and 156.247 µm, so that the top's M4 and M6
 tracks cross the partitions' M5 pins as deep as a via still fits, which
 leaves a 9.87 µm spine. The partitions are about 1.5:1
 because a 3:1 die of two rows of four needs that shape once the spine is a
