@@ -30,3 +30,5 @@ top-3,ae6e897,me_top,global placement,6,-87.1,-87.1,,,,,17267,lockup latch paths
 top-3,ae6e897,me_top,global route,6,0.0,0,10.4,0,,,,record top-3.rst
 top-3,ae6e897,me_top,detailed route,6,,,,,31,,,three pins a partition at the merged pin edge; record top-3.rst
 top-3,ae6e897,me_top,final,6,0.0,0,12.8,,31,,23171,extracted; sign-off slack and electrical met (hold +12.6 ps); record top-3.rst
+signoff-1,66d1502,me_part,sign-off,6,31.9,0,6.2,,0,9953,55964,whole run FAIL on one item: slew of 63 write-data inverters; drop 0.73%; record signoff-1.rst
+signoff-1,0e67b6b,me_top,sign-off,6,0.0,,-7.6,,21,3268,,whole run FAIL on twelve checks; drop 43.4%; record signoff-1.rst

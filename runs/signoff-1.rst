@@ -3,7 +3,8 @@ Whole sign-off runs of both levels
 
 Each level was rebuilt to GDS by make and judged by a whole run of the
 sign-off command with ``--record``: the partition on the layout of commit
-66d1502 (six cores, 38 minutes), then the top on the layout of commit 0e67b6b (eight cores). The two first
+66d1502 (six cores, 38 minutes), then the top on the layout of commit 0e67b6b (eight cores, 2 hours 5
+minutes, most of it in DRC over 589 windows). The two first
 whole runs of the partition and what they led to are in ``route-1.rst``.
 
 Partition
@@ -70,7 +71,13 @@ and FF, GDS) and simulated it as RTL.
    FAIL  rtl          5 of 6 items passed
    FAIL  lvs          6 of 7 items passed
            fail shorts: 11 shorts: _03877_ to net1326, _03892_ to net3906 ...
-   TOP_DRC_LINES
+   FAIL  drc          3 of 5 items passed, 7466 s
+           fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (284.77, 146.33) in me_top ...
+           fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (749.43, 156.31) in me_top ...
+   FAIL  levels       0 of 1 items passed
+           fail me_part: build/signoff/me_part/report.json says FAIL
+   SIGNOFF FAIL me_top (not signed off): 17 passed; failed: equiv, rtl, structure, crossings,
+           routing, ir, drc, lvs, slack, clocks, electrical, levels
 
 Passed: lock, size, design, bench, coverage, mutants (top logic only),
 gatesim, placement, macros, grid, power, parasitics, corners, clocks'
@@ -95,7 +102,7 @@ What followed each failure, and what was judged after it:
   ``--only ir`` read 7.4% on VDD and 8.0% on VSS, the worst at the
   partitions' supply nodes (36 to 52 mV) and 4 to 34 mV at the top's own
   cells. This is still over the top's 2.0% share and stays open.
-- The router faults and the LVS shorts are the same 21 places, at
+- The router faults, the LVS shorts and the DRC markers are the same places, at
   ``res_data[0]``, ``[15]`` and ``[26]`` of each partition, where the
   partition's abstract closes M4 and M6 48 to 64 nm inside its pin edge.
   No entry from the top was clean there (``top-3.rst``); the fix is in the
@@ -129,7 +136,8 @@ scan-flush-part, -top  PASS: every chain gave back its 64 bits; top chains
                        of 14,593 to 14,602 flops through all partitions
 reset-x-top            PASS: 14 control outputs known in each of 500 cycles
                        after reset
-ir-split               FAIL, from the top's drop
+ir-split               FAIL: VDD 0.73 + 43.41%, VSS 0.72 + 20.05%, from the
+                       top's drop
 =====================  =====================================================
 
 Each check failed on its own bad input (``check-selftest``,
