@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "ctu_cycles_at_8_columns"
 value = "bench_ctu_cycles * bench_candidate_columns / 8"
 max = 35000
+
+# outline frozen at RTL freeze, 218.65 x 146.34 um, sized for 56% utilization after the kit update
+[[goal]]
+figure = "die_area_um2"
+max = 32000

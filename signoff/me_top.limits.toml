@@ -107,3 +107,8 @@ load_ff = 4.0
 figure = "ctus_per_second_at_8_columns"
 value = "bench_ctus_per_second * 8 / bench_candidate_columns"
 min = 251000
+
+# die frozen at RTL freeze, 943.11 x 302.67 um, eight partitions with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 286000
