@@ -25,14 +25,9 @@ NO_FUNCTION_CELLS := $(foreach vt,$(patsubst %VT,%,$(ALL_VTS)),$(foreach cell,TA
 	FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # cells kept out of every netlist
-# the platform's own bar on thin cells, flops that the scan swap can't handle (DFFHQx4 has no
-# scan twin, scan flops come only from the swap), and what the kit update will ban: x1 flops,
-# latches and clock gates, and SLVT inverted and-or and or-and cells of three or more inputs
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* \
-	DFFHQx4* DFFL* SDF* \
-	DFF*x1* DHLx1* DLLx1* ICGx1* DFFASRHQNx1* \
-	AOI*_ASAP7_75t_SL OAI*_ASAP7_75t_SL A2O1A1I*_ASAP7_75t_SL A2O1A1O1I*_ASAP7_75t_SL \
-	O2A1O1I*_ASAP7_75t_SL MAJI*_ASAP7_75t_SL
+# the platform's own bar on thin cells, and flops that the scan swap can't take: DFFHQx4 has
+# no scan twin, scan flops come only from the swap, and no flop may have a reset pin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFASRHQN*
 export DONT_USE_CELLS
 
 # RTL by level

@@ -878,11 +878,11 @@ Standard-cell area after scan insertion and placement must stay at most
 first synthesis take 8,392 µm² (run ``columns``), and 9,408 µm² once
 every flop is swapped for its scan twin. The clock tree, hold buffers,
 port buffers and repair add about 6% by the end of routing (9,986 µm²,
-run ``route-1``). The kit-update ECO swaps no cell, because no netlist
-holds a cell that the update bans (see Kit update), so its area comes only
-from the repair that the 10% higher M1 to M4 capacitance calls for. The
-outline is sized for 55% after routing, which leaves about 1% for that
-repair under the 56% limit:
+run ``route-1``). The kit-update ECO then grows each x1 flop by one
+site, about 2% of the cell area (see Kit update), and repairs for the 10%
+higher M1 to M4 capacitance. The outline is sized for 55% after routing
+with x2 flops, which puts the first release, built with x1 flops, near
+54%:
 
 .. code-block:: text
 
@@ -1089,34 +1089,79 @@ simulation flushes every chain at both levels (planned).
 Kit update
 ==========
 
-The kit update lands after the first signed-off database. A build-time
-script makes a copy of the platform with two changes:
+The first release is built and signed off on the kit as it stands before
+the update. Synthesis and layout repair are barred only from the cells
+that the platform or the design itself rules out:
 
-- every x1 flop, latch and clock gate in all Vts is removed
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Cells
+     - Reason
+   * - ``*x1p*``, ``*xp*``
+     - the platform's thin cells
+   * - ``DFFHQx4``
+     - no scan twin, so the scan swap can't take it
+   * - ``SDF*``, in synthesis only
+     - scan flops come only from the scan swap
+   * - ``DFFASRHQN*``
+     - no flop may have a reset pin
+
+The scan swap keeps each flop's drive, so a ``DFFHQNx1`` becomes an
+``SDFHx1``. The first release therefore holds x1 flops and SLVT inverted
+AND-OR cells wherever synthesis and repair chose them. The clock-gate and
+lockup-latch wrappers instantiate ``ICGx2`` and ``DLLx2`` by name, so
+those cells are the same in both releases.
+
+The update lands after the first signed-off database. A build-time script
+writes what it changes under the build folder, and nothing of the kit is
+committed:
+
+- every x1 flop, latch and clock gate in all Vts is banned
   (``DFF*x1``, ``SDF*x1``, ``DHLx1``, ``DLLx1``, ``ICGx1``,
   ``DFFASRHQNx1``), and so is every SLVT cell whose Liberty function is an
-  inverted AND-OR or OR-AND of three or more inputs, selected by function
-  (the AOI and OAI cells, ``A2O1A1I``, ``A2O1A1O1I``, ``O2A1O1I``,
-  ``MAJI``)
+  inverted AND-OR or OR-AND of three or more inputs, selected by reading
+  the function (the AOI and OAI cells, ``A2O1A1I``, ``A2O1A1O1I``,
+  ``O2A1O1I`` and ``MAJI``)
 - M1 to M4 capacitance per unit length is 10% higher, in the placement and
-  routing RC and in the extraction rules
-
-Synthesis and layout repair are barred from every cell that the update
-bans, from the first netlist on. The flops are x2 or larger (scan flops
-``SDFHx2`` and up), the clock gates ``ICGx2``, the lockup latches
-``DLLx2``, and no SLVT inverted AND-OR or OR-AND cell of three or more
-inputs is used. The first release therefore holds no banned cell, and the
-ECO is expected to swap none and to add no area.
+  routing RC and in the extraction rules of sign-off
 
 The ECO on each frozen routed database swaps each banned cell for an
-allowed equivalent, legalizes with every other cell locked, reroutes the
-touched nets and repairs timing under the higher capacitance. The swap
-and the banned-cell count stay in it, so that a cell that slips through
-is still caught. Macros, outlines and pins stay where they are, and at
-least 90% of the unreplaced standard cells keep their locations. The
-post-ECO design signs off against the original limits, in its own
-configuration with a frozen table. The ECO scripts and runs are
-planned.
+allowed equivalent of the same function, legalizes with every other cell
+locked, reroutes the touched nets, and repairs timing at SS and FF under
+the higher capacitance. Macros, outlines and pins stay where they are,
+and at least 90% of the unreplaced standard cells keep their locations.
+The post-ECO design signs off against the original limits in its own
+configuration with a frozen table. The partition is taken first, and the
+top follows on the partition's post-ECO views.
+
+Each swap of an x1 flop to its x2 grows the cell by one site (0.054 µm),
+or 0.0146 µm² at the 0.27 µm row height. The first release's partition
+holds these cells of the banned classes (run ``release-1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Cells
+     - Growth (µm²)
+   * - ``SDFHx1`` (RVT, LVT, SLVT)
+     - 13,581
+     - 198
+   * - SLVT ``AOI21``, ``AOI211``, ``OAI21``, ``OAI22``
+     - 57
+     - 0
+   * - Other x1 flops, latches and clock gates
+     - 0
+     - 0
+
+A banned SLVT cell becomes the same cell in LVT, which has the same
+footprint. The partition's utilization outside the macros is 54.17% after
+routing (run ``release-1``), and the swaps add 198 / 18,303 = 1.08
+points, which gives about 55.3% before the ECO's repair, against the 56%
+limit.
 
 Sizes
 =====
@@ -1159,15 +1204,19 @@ tracker about 7,000 and the loader about 2,600.
      - Cells
      - SRAMs
    * - ``me_part``
-     - 51,445, of which 14,070 flops (planned about 26,000)
+     - 50,810, of which 14,131 flops (planned about 26,000)
      - 11
    * - ``me_top`` own logic
-     - about 13,900, of which about 3,850 flops, at its first synthesis
-       (planned about 16,000)
+     - 12,839, of which 3,731 flops (planned about 16,000)
      - 0
    * - Whole block
-     - about 425,000 (planned about 224,000)
+     - about 419,000 (planned about 224,000)
      - 88
+
+The counts are those of the first release's synthesis (run
+``release-1``), with x1 flops allowed. Layout adds the clock tree, hold
+and port buffers and repair, and the routed partition holds 57,100 cells
+besides taps and fillers.
 
 The whole block misses the requirements' size of about 224,000 cells,
 because the partition does.

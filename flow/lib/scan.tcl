@@ -25,7 +25,7 @@ proc scan_swap_flops {scan_enable exclude} {
     if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
       error "[$inst getName]: $master_name has no scan twin"
     }
-    set twin [$db findMaster SDFHx[expr {max($drive, 2)}]_ASAP7_75t_$vt]
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     lappend swaps [list $inst $twin]
   }
 

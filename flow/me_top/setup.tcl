@@ -32,9 +32,8 @@ if {![info exists lef_only]} {
   }
   read_platform_libs $platform_dir $corners {} $part_libs
 
-  # cells that repair may not add
-  set_dont_use {DFFHQx4* DFFLQ* SDFL* DFF*x1_* SDF*x1_* DHLx1* DLLx1* ICGx1* DFFASRHQN*}
-  set_dont_use {*AOI*_ASAP7_75t_SL *OAI*_ASAP7_75t_SL A2O1A1*_SL O2A1O1*_SL MAJI*_SL}
+  # flops that sizing may not take: no scan twin, or a reset pin
+  set_dont_use {DFFHQx4* DFFASRHQN*}
 
   # the platform's thin cells, which synthesis does not use either
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
