@@ -7,7 +7,10 @@ and were given only the requirements and the plan. They worked concrete
 cases through it and reported each fault with its failing case. Findings
 1 to 13 come from that review. Findings 14 to 18 were found by a second
 reading of the plan, and finding 19 by the first synthesis. The plan was
-fixed for every finding, and no requirement was eased.
+fixed for findings 1 to 19, and no requirement was eased. Findings 20 to
+25 come from a review of the plan change that builds the first release on
+the kit as it stands, by a reader given only the requirements and the
+changed sections, and the plan was fixed for each of them.
 
 Bench runs are named by their test argument (``test=...``) on the
 partition bench or the top bench. Synthesis and layout runs are named as
@@ -153,8 +156,8 @@ check marked planned has not been made yet.
        94 to 146 µm² and take a 56% partition to 57.1 to 57.7%.
      - Serious
      - Size the outline from the cell area after the ECO, so both releases
-       are at most 56% (about 55% before it). As built, no netlist holds a
-       cell that the update bans, so the ECO adds no area.
+       are at most 56%. The first release holds x1 flops (54.17% in run
+       ``release-1``), and the swaps take it to 55.25% (finding 24).
      - Utilization check, 54.49% in run ``place-1`` and 54.84% on the
        redrawn outline in run ``place-2``. On the post-ECO release
        (planned).
@@ -254,6 +257,99 @@ check marked planned has not been made yet.
        ``test=workload``. Utilization, channel and aspect of the redrawn
        outline and die in run ``place-2``: 54.84%, 9.50 µm channels, die
        3.17:1.
+   * - 20
+     - Selection by function also matches the full adder's carry
+     - The carry output of ``FAx1_ASAP7_75t_SL`` has the Liberty function
+       ``(!A * !B) + (!A * !CI) + (!B * !CI)``, the same as
+       ``MAJIxp5_ASAP7_75t_SL``, which is banned. The routed partition of
+       run ``release-1`` holds 226 such adders besides the 57 SLVT AOI and
+       OAI cells of the table, and two SLVT ``NAND3x1``, an inverted AND of
+       three inputs on one level.
+     - Minor
+     - The Kit update section states the rule in full. A cell is banned
+       only where every output is an inverted AND-OR or OR-AND of three or
+       more inputs on two levels, so the adders and plain NAND and NOR
+       cells stay, and their counts are given. Swapping the adders to LVT
+       as well keeps the footprint and costs no measurable setup slack, so
+       it remains the way out if the customer counts the carry as an AOI.
+     - Post-ECO banned-cell count, selected by function, with the adders
+       listed as kept (planned)
+   * - 21
+     - About one flop in five cannot grow in place
+     - In run ``release-1``, 3,337 of the 13,581 ``SDFHx1`` have no filler
+       site on either side. 2,568 of them lie in 1,918 gaps between other
+       cells that hold fewer filler sites than flops (2,348 sites short),
+       for example ``u_best_tracker.best64_cost[10]`` at (81.702, 12.960)
+       between ``rebuffer4439`` and ``rebuffer945``. With every other cell
+       locked, 1,918 flops must leave their gap, by 2.5 µm at the median
+       and up to about 21 µm. The 90% rule is then met by construction and
+       its check cannot fail on the swap. If neighbours are pushed instead,
+       about 2,800 of the 43,462 unreplaced cells other than taps move, and
+       93.6% stay.
+     - Minor
+     - The Kit update section says that a grown flop may leave its place,
+       bounds the move, and has the moved flops' clock and data nets timed
+       after the reroute. The location check is shown to fail on a DEF
+       with more than 10% of the unreplaced cells moved.
+     - ECO run of the partition and its location check (planned)
+   * - 22
+     - The 90% rule does not say which cells it counts
+     - Fillers are 226,039 of the 285,305 placed instances of run
+       ``release-1``. If they count as standard cells and the ECO removes
+       and re-inserts fill, 16.8% of the unreplaced instances keep their
+       place and the rule fails. Whether taps count, and whether a cell
+       resized by the timing repair is replaced, is not stated either.
+     - Minor
+     - The Kit update section defines the count (placed standard cells
+       without fill and taps, a cell is replaced where its master changes,
+       added buffers are not counted), so that the specification and the
+       location check count the same cells.
+     - ECO location check (planned)
+   * - 23
+     - The flop swap touches almost half the nets
+     - ``SDFHx2`` has its ``QN`` pin one site further right and other
+       ``CLK`` and ``D`` shapes than ``SDFHx1``, so every net on a swapped
+       flop is rerouted, 27,062 of the 61,582 nets of run ``release-1``
+       (13,581 each on ``SI`` and ``QN``, 10,458 on ``D``, 613 on ``SE``
+       and 560 on ``CLK``). A ``[frozen]`` table that keeps placement or
+       any routing layer then fails, and the reroute is close to a whole
+       detailed route.
+     - Minor
+     - The ECO's sign-off configuration freezes only logic, ports, pins,
+       pin order and outline, and the ECO is planned with a whole detailed
+       route and a full extraction.
+     - ECO run of the partition and its sign-off (planned)
+   * - 24
+     - Room left for the ECO's repair not budgeted
+     - Run ``release-1`` holds 13,581 x1 scan flops, so the swaps add
+       198 µm² and take the partition from 54.17% to 55.25%. That leaves
+       136.5 µm² (0.75 point) under 56% for the repair, against 440 µm² of
+       setup and hold repair cells in the first release. The fix of finding
+       11 still says that the ECO adds no area.
+     - Minor
+     - The Kit update section gives the room left for the repair, and
+       finding 11 is covered by the post-ECO utilization. A timing estimate
+       with the swaps made and every capacitance 10% higher leaves setup
+       and hold positive at SS and FF (see below), so the repair should
+       need little of the room.
+     - Utilization check and sign-off timing of the post-ECO release
+       (planned)
+   * - 25
+     - Region areas of the outline derivation do not add up
+     - The strip (12,960 µm²), column (2,860 µm²), pin channels
+       (1,260 µm²) and bitmap side (351 µm²) sum to 17,431 µm², 872 µm²
+       short of the 18,303 µm² outside the macros. On the frozen outline
+       the strip is 218.65 x 62.30 = 13,622 µm² and the column 36.44 x
+       84.0 = 3,061 µm². The pin channels, the bitmap side and four rows
+       under the macros hold no cells at all, so cells sit at 60.9% of the
+       placeable area now, 62.1% after the swaps and 63.0% at the 56%
+       limit. The section also quotes 54.90% from run ``route-1`` beside
+       54.17% from run ``release-1``.
+     - Minor
+     - The section quotes the frozen outline's region areas, the measured
+       local density and the utilization of run ``release-1``.
+     - Utilization of run ``release-1``. Density map of the post-ECO
+       release (planned).
 
 The review also checked these and found them sound: the window and
 quarter-window geometry and memory maps, the cycle budget at 6, 8 and 12
@@ -264,6 +360,48 @@ totals, and scan chain lengths. Static IR drop and skew between the
 partitions and the top were not worked through. They are covered by the
 sign-off IR analysis at each level and by flat timing of the whole
 hierarchy, neither of which has been run yet.
+
+The review of the plan change found these sound: the counts of 13,581
+x1 scan flops and 57 SLVT AOI and OAI cells, the one-site growth of every
+banned sequential cell, the equal footprints of the LVT cells, the figures
+of 198 µm², 54.17% and about 55.3%, the outline arithmetic, and the SLVT
+share (4.6% of cells, 4.5% after the swaps). At SS, ``SDFHx2`` has 2% less
+``CLK`` and 6% less ``D`` capacitance than ``SDFHx1``, so the swap leaves
+clock loading and skew as they are. Its clock-to-output delay is longer
+below about 4 fF (12.9 ps on a falling RVT output at 1 fF) and shorter
+above, and the worst paths start at flops with 5 to 8 fF. A static timing
+estimate on the routed netlist and parasitics of run ``release-1``, with
+the swaps made in place and without the reroute, gives the figures below.
+Higher capacitance is applied to every layer, which bounds the M1 to M4
+change because those layers carry 56% of the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Netlist
+     - Setup at SS (ps)
+     - Same, capacitance +10%
+     - Hold at FF (ps)
+     - Same, capacitance +10%
+   * - Run ``release-1``
+     - 40.8
+     - 36.1
+     - 10.2
+     - 10.4
+   * - x1 flops swapped to x2
+     - 52.6
+     - 48.9
+     - 11.7
+     - 11.6
+   * - SLVT AOI and OAI cells also swapped to LVT
+     - 44.4
+     - 41.1
+     - 11.7
+     - 11.6
+
+Hold at SS stays at 25.4 ps or more. The top's banned cells and
+utilization, and the ECO run itself, were not worked through.
 
 The fix of finding 17 counts the whole refill in every CTU. The first CTU
 of a band then exceeds the limit scaled to the column count at 11 and 12

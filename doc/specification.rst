@@ -896,10 +896,12 @@ with x2 flops, which puts the first release, built with x1 flops, near
 The floorplan script makes the column a whole number of macro pairs wide
 (one pair, 36.44 µm), so that the M5 straps east of it stay out of the
 pin channels, and the height a whole number of rows.
-The strip (about 12,960 µm²) and the column (about 2,860 µm²) hold almost
-all the cells, because the pin channels (1,260 µm²) and the space beside
-the bitmap (351 µm²) take few, so cells sit at about 60% locally
-(estimate). After routing the utilization is 54.90% (run ``route-1``).
+On the frozen outline the strip is 218.65 x 62.30 = 13,622 µm² and the
+column 36.44 x 84.0 = 3,061 µm². They hold all the cells, because the pin
+channels, the space beside the bitmap and the rows under the macros take
+none, so cells sit at 60.9% of the placeable area in the first release,
+62.1% after the kit-update swaps and 63.0% at the 56% limit. After routing
+the first release's utilization is 54.17% (run ``release-1``).
 
 Die
 ~~~
@@ -1127,6 +1129,15 @@ committed:
 - M1 to M4 capacitance per unit length is 10% higher, in the placement and
   routing RC and in the extraction rules of sign-off
 
+A cell is selected by function where it has one output and that output is
+the complement of a sum of products or a product of sums, on two levels,
+of three or more inputs. A plain NAND or NOR (one level) is not selected,
+and neither is the full adder, whose carry output has the function of
+``MAJI`` but whose sum output is no AND-OR. The first release's partition
+holds 226 SLVT ``FAx1`` and two SLVT ``NAND3x1``, which stay. Swapping the
+adders to LVT as well would keep their footprint and cost no measurable
+setup slack, should the adder's carry be counted as an inverted AND-OR.
+
 The ECO on each frozen routed database swaps each banned cell for an
 allowed equivalent of the same function, legalizes with every other cell
 locked, reroutes the touched nets, and repairs timing at SS and FF under
@@ -1135,6 +1146,20 @@ and at least 90% of the unreplaced standard cells keep their locations.
 The post-ECO design signs off against the original limits in its own
 configuration with a frozen table. The partition is taken first, and the
 top follows on the partition's post-ECO views.
+
+The location rule counts the placed standard cells of the frozen database
+other than fillers and taps. A cell whose master the ECO changes is
+replaced, a cell that the ECO's repair removes counts as moved, and cells
+that the ECO adds are not counted. A grown flop that has no free site
+beside it leaves its place. With every other cell locked that concerns
+about 1,900 of the 13,581 flops of the first release, moved 2.5 µm at
+the median and about 21 µm at most, and their nets are timed after the
+reroute like every other. An x2 flop has other pin shapes than its x1,
+so every net on a swapped flop is rerouted, about 27,000 of the
+partition's 61,600 nets, and the ECO runs a detailed route of the whole
+block from the kept guides and a full extraction. Its frozen table
+therefore keeps the logic, ports, pins, macros and outline, and keeps
+placement except for the swapped cells.
 
 Each swap of an x1 flop to its x2 grows the cell by one site (0.054 µm),
 or 0.0146 µm² at the 0.27 µm row height. The first release's partition
@@ -1160,8 +1185,13 @@ holds these cells of the banned classes (run ``release-1``):
 A banned SLVT cell becomes the same cell in LVT, which has the same
 footprint. The partition's utilization outside the macros is 54.17% after
 routing (run ``release-1``), and the swaps add 198 / 18,303 = 1.08
-points, which gives about 55.3% before the ECO's repair, against the 56%
-limit.
+points, which gives 55.25% before the ECO's repair. That leaves
+136.5 µm² (0.75 point) under the 56% limit for the repair, against
+440 µm² of setup and hold repair cells in the first release. A timing
+estimate on the first release's routed netlist, with the swaps made in
+place and every layer's capacitance 10% higher, keeps setup at +41 ps at
+SS and hold at +11.6 ps at FF (design review, finding 24), so the repair
+is expected to need little of that room.
 
 Sizes
 =====
