@@ -71,6 +71,75 @@ foreach line [lrange $lines 1 end] {
 
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
+
+# setup by kind of path
+# The lockup latches borrow time, so the worst setup slack of a mode with them reads 0.0 ps
+# and hides the margin of every other path. The worst path of each other kind is printed
+# beside it, and the verdict below still reads the worst slack of all paths.
+set latches {}
+foreach cell [all_registers -level_sensitive -cells] {
+  dict set latches [get_full_name $cell] 1
+}
+
+proc on_latch {object latches} {
+  set name [get_full_name $object]
+  set slash [string last / $name]
+  expr {$slash >= 0 && [dict exists $latches [string range $name 0 [expr {$slash - 1}]]]}
+}
+
+proc is_port {object} {
+  expr {[string first / [get_full_name $object]] < 0}
+}
+
+# the first path of a list sorted by slack whose endpoint passes a test
+proc first_path {paths test} {
+  global latches
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    if $test {
+      return $path
+    }
+  }
+  return {}
+}
+
+set listed_paths 2000
+set from_registers [find_timing_paths -from [all_registers -edge_triggered -clock_pins] -path_delay max \
+  -sort_by_slack -group_path_count $listed_paths -endpoint_path_count 1]
+set from_inputs [find_timing_paths -from [all_inputs] -path_delay max -sort_by_slack \
+  -group_path_count $listed_paths -endpoint_path_count 1]
+set latch_paths {}
+if {[dict size $latches] > 0} {
+  set latch_paths [concat \
+    [find_timing_paths -to [all_registers -level_sensitive -data_pins] -path_delay max] \
+    [find_timing_paths -from [all_registers -level_sensitive -cells] -path_delay max]]
+}
+set latch_path {}
+foreach path $latch_paths {
+  if {$latch_path eq "" || [$path slack] < [$latch_path slack]} {
+    set latch_path $path
+  }
+}
+set worst_by_kind [dict create \
+  registers [first_path $from_registers {![is_port $end] && ![on_latch $end $latches]}] \
+  inputs [first_path $from_inputs {![on_latch $end $latches]}] \
+  outputs [first_path $from_registers {[is_port $end]}] \
+  latches $latch_path]
+
+set kind_text {}
+foreach {kind label} {registers "register to register" inputs "from inputs" outputs "to outputs" \
+    latches "lockup latch paths"} {
+  set path [dict get $worst_by_kind $kind]
+  if {$path eq ""} {
+    lappend kind_text "$label none"
+    continue
+  }
+  lappend kind_text [format "%s %.1f ps" $label [expr {[$path slack] * 1e12}]]
+  report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay max \
+    -format full_clock_expanded -digits 1 > $report_dir/setup_$kind.rpt
+}
+puts "  setup at $corner by kind: [join $kind_text {, }]"
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set setup_ps [expr {$setup * 1e12}]
