@@ -32,3 +32,6 @@ top-3,ae6e897,me_top,detailed route,6,,,,,31,,,three pins a partition at the mer
 top-3,ae6e897,me_top,final,6,0.0,0,12.8,,31,,23171,extracted; sign-off slack and electrical met (hold +12.6 ps); record top-3.rst
 signoff-1,66d1502,me_part,sign-off,6,31.9,0,6.2,,0,9953,55964,whole run FAIL on one item: slew of 63 write-data inverters; drop 0.73%; record signoff-1.rst
 signoff-1,0e67b6b,me_top,sign-off,6,0.0,,-7.6,,21,3268,,whole run FAIL on twelve checks; drop 43.4%; record signoff-1.rst
+hold-1,895df14,me_top,final,6,0.0,0,13.2,0,30,,22833,scratch build of the flow as it stands on the reference netlist; 4780 hold buffers; record hold-1.rst
+hold-1,895df14,me_top,final,6,0.0,0,10.6,1,31,,20484,hold repair pads only ends that miss the margin; 3309 hold buffers; sign-off slack hold +7.8 ps; record hold-1.rst
+hold-1,895df14,me_top,final,6,0.0,0,12.4,2,30,,21321,port registers on their own tap came out 26 ps late; 4101 hold buffers; record hold-1.rst
