@@ -35,3 +35,8 @@ signoff-1,0e67b6b,me_top,sign-off,6,0.0,,-7.6,,21,3268,,whole run FAIL on twelve
 hold-1,895df14,me_top,final,6,0.0,0,13.2,0,30,,22833,scratch build of the flow as it stands on the reference netlist; 4780 hold buffers; record hold-1.rst
 hold-1,895df14,me_top,final,6,0.0,0,10.6,1,31,,20484,hold repair pads only ends that miss the margin; 3309 hold buffers; sign-off slack hold +7.8 ps; record hold-1.rst
 hold-1,895df14,me_top,final,6,0.0,0,12.4,2,30,,21321,port registers on their own tap came out 26 ps late; 4101 hold buffers; record hold-1.rst
+pins-1,4539892,me_part,global route,6,9.5,0,10.1,192,,,,M6 keep-out 0.2 um along the pin edge; record pins-1.rst
+pins-1,4539892,me_part,detailed route,6,,,,,0,,,no M6 within 0.2 um of the pin edge; record pins-1.rst
+pins-1,4539892,me_part,final,6,29.3,0,9.4,,0,,,extracted; sign-off routing, slack (+34.2/+9.3 ps) and electrical passed; record pins-1.rst
+pins-1,4539892,me_top,detailed route,6,,,,,0,,,keep-out views; 10 on the views without it, all at res_data[0]; record pins-1.rst
+pins-1,4539892,me_top,final,6,0.0,0,11.1,,0,,,extracted; sign-off routing and lvs: 0 violations, 0 shorts; record pins-1.rst

@@ -11,6 +11,16 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# keep-out along the pin edge
+# M6 is kept 0.2 um clear of the pin edge, because the top enters the 84 nm deep M5
+# pins by vias from M6 tracks about 57 nm inside it. The keep-out stays in the
+# database, and the view script leaves it out of the abstract.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] [$die xMin] [$die yMin] \
+  [$die xMax] [expr {[$die yMin] + round(0.2 * $dbu)}]
+
 # global route
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -guide_file $stage_dir/$design.guide -congestion_report_file $stage_dir/congestion.rpt \

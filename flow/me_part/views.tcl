@@ -11,6 +11,11 @@ read_db $build_dir/final/$design.odb
 # The layout tool can keep the real shapes along the edge, so that the top reaches the
 # pins, which a fully closed layer would cover.
 if {$corners eq "SS"} {
+  # The abstract writer would close the pins under the routing keep-outs, so they are
+  # removed first. Nothing here is saved.
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   set abstract_args [tool_args write_abstract_lef]
   if {$abstract_args eq ""} {
     set abstract_args -bloat_occupied_layers
