@@ -30,6 +30,7 @@
     "rtl/top/me_reset_ctrl.sv",
     "rtl/top/me_result_merger.sv",
     "rtl/top/me_result_slice.sv",
+    "rtl/top/me_scan_lockup.sv",
     "rtl/top/me_skid_buffer.sv",
     "rtl/top/me_status_counters.sv",
     "rtl/top/me_stream_entry.sv",

@@ -1078,15 +1078,48 @@ Scan
 ====
 
 All flops except the reset synchronizers are scan flops (``SDFH``, which
-chain through QN). A partition has eight chains, stitched by placement.
-Top chain n runs through the top's own flops, then through chain n of
-``u_part0`` to ``u_part7`` in turn, with a lockup latch (x2, since x1
-latches are banned) at each partition boundary, and ends at
-``scan_out[n]``. Clock gates take ``scan_en`` on their test enable. A
-partition chain holds 1,758 or 1,759 flops, and each top chain about 480
-of the top's own flops (run ``place-1``), so a top chain holds about
-14,550 flops and a full load takes about 146 µs at 100 MHz. A scan shift
-simulation flushes every chain at both levels (planned).
+chain through QN). Clock gates take ``scan_en`` on their test enable. A
+partition has eight chains, stitched by placement.
+
+Top chain n enters at ``scan_in[n]`` and runs through chain n of
+``u_part0`` to ``u_part7`` in turn, each behind a lockup latch. It leaves
+``u_part7`` through one more lockup latch, runs through its share of the
+top's own flops and ends at ``scan_out[n]``. The order of the partitions
+and the nine latches of each chain are part of the top's RTL
+(``me_scan_lockup``, one ``DLLx2`` a chain, since the kit update bans x1
+latches), so the partitions' scan inputs are the same in the RTL and in
+the layout. Placement stitches only the top's own flops, by location,
+between the last latch and ``scan_out[n]``, and ``scan_out`` is the only
+port that stitching rewires.
+
+.. list-table:: Lockup latches of chain n
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Latch
+     - Clock
+     - Placed
+   * - ``u_scan_lockup_partP.g_chain[n]``, ahead of ``u_partP``
+     - the partition tree's tap of P's spine column
+     - in the spine at ``u_partP``'s clock pin
+   * - ``u_scan_lockup_top.g_chain[n]``, behind ``u_part7``
+     - the top's register tree
+     - beside the first own flop of chain n
+
+Every latch is open while ``clk`` is low. A latch ahead of a partition
+opens half a cycle after that partition's clock pin. The partition's
+registers are clocked the insertion delay (about 200 ps) after the pin, so
+they have taken the previous bit before the latch passes the next one. The
+latch behind ``u_part7`` stands at the far end of the wire back from
+``u_part7``, up to about 900 µm long, so that this wire lies ahead of the
+latch, where the path has a whole cycle, and only a short hop to the flop
+follows it in the half cycle. It also adds no load to the partition tap of
+column 3.
+
+A partition chain holds 1,766 or 1,767 flops, and each top chain 465 or
+466 of the top's own flops (run ``scan-1``), so a top chain holds about
+14,600 flops and a full load takes about 146 µs at 100 MHz. A scan shift
+simulation flushes every chain at both levels.
 
 Kit update
 ==========

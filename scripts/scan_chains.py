@@ -252,13 +252,15 @@ def summarize(chain, elements):
 
 
 def check_lockups(summary):
-    """Every partition segment must be entered through a lockup latch."""
-    previous = None
-    for element in summary["elements"]:
-        if element[0] == "partition" and (previous is None or previous[0] != "latch"):
+    """Every partition segment must be entered and left through a lockup latch."""
+    elements = [element for element in summary["elements"] if element[0] != "inverter"]
+    for index, element in enumerate(elements):
+        if element[0] != "partition":
+            continue
+        if index == 0 or elements[index - 1][0] != "latch":
             raise NetlistError(f"chain {summary['chain']} enters {element[1]} without a lockup latch")
-        if element[0] != "inverter":
-            previous = element
+        if index + 1 == len(elements) or elements[index + 1][0] != "latch":
+            raise NetlistError(f"chain {summary['chain']} leaves {element[1]} without a lockup latch")
     return True
 
 

@@ -31,9 +31,9 @@ name = "fakeram7_256x32"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "the top's own flops are stitched by location after the first global placement, between the lockup latches behind u_part7 and scan_out"
 
 [power]
 workload = "test=workload"
@@ -233,8 +233,8 @@ reason = "the register reset input is asynchronous; its synchronizers release th
 # lockup latches of the top's scan chains
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch ahead of each partition's scan chain, inserted with the chains, holds shift data for the half cycle between the top's and the partition's clock"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches ahead of each partition's scan chains and behind the last partition hold shift data for half a cycle where a chain passes between clock branches"
 
 [[allow]]
 what = "constant_output"

@@ -140,9 +140,11 @@ proc connect_scan_out {port net} {
   $port connect $net
 }
 
-# Chain n starts at scan_in[n], runs through its share of the scan flops and then, if
-# blocks are given, through chain n of each block in turn, and ends at scan_out[n].
-proc scan_stitch_chains {chain_count scan_in scan_out {blocks {}} {lockup_master ""}} {
+# Chain n runs through its share of the scan flops and ends at scan_out[n]. From the input
+# end it starts at scan_in[n]. From the output end it starts on the net that drove
+# scan_out[n] before stitching, so that a chain already carried in the netlist (the top's,
+# through its partitions) keeps its order and takes the flops at its far end.
+proc scan_stitch_chains {chain_count scan_in scan_out {start input}} {
   set block [ord::get_db_block]
   set flops [lsort -integer -index 1 [scan_flops]]
   set total [llength $flops]
@@ -150,48 +152,42 @@ proc scan_stitch_chains {chain_count scan_in scan_out {blocks {}} {lockup_master
     error "$total scan flops for $chain_count chains"
   }
   set band [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 4}]
-  if {$lockup_master ne ""} {
-    set lockup_master [[ord::get_db] findMaster $lockup_master]
-  }
 
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set order [scan_chain_order [lrange $flops $first $last] $band]
+    set out_port [$block findBTerm "$scan_out\[$chain\]"]
 
-    set in_port [$block findBTerm "$scan_in\[$chain\]"]
-    set previous [$in_port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "$scan_in\[$chain\]"]
-      $in_port connect $previous
+    if {$start eq "output"} {
+      # The pins on the port's net move to a net of their own, and the port's net goes once
+      # the port leaves it, so that no net keeps the port's name without the port.
+      set port_net [$out_port getNet]
+      if {$port_net eq "NULL"} {
+        error "port $scan_out\[$chain\] has no net to start from"
+      }
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+
+      # the chain arrives from the east, so its flops are taken from their east half first
+      set order [lreverse $order]
+    } else {
+      set in_port [$block findBTerm "$scan_in\[$chain\]"]
+      set previous [$in_port getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "$scan_in\[$chain\]"]
+        $in_port connect $previous
+      }
     }
     foreach flop $order {
       [$flop findITerm SI] connect $previous
       set previous [output_net $flop QN]
     }
-    set clock [[[lindex $order end] findITerm CLK] getNet]
 
-    # a lockup latch, open while the clock is low, ahead of each block
-    foreach part $blocks {
-      set name [$part getName]
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$name"]
-      [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect $clock
-      set latched [odb::dbNet_create $block "scan_lockup_${chain}_${name}_q"]
-      [$latch findITerm Q] connect $latched
-
-      set part_in [$part findITerm "$scan_in\[$chain\]"]
-      set old_net [$part_in getNet]
-      $part_in disconnect
-      if {$old_net ne "NULL" && $old_net ne $previous} {
-        remove_dead_drivers $old_net
-      }
-      $part_in connect $latched
-      set previous [output_net $part "$scan_out\[$chain\]"]
-      set clock [[$part findITerm clk] getNet]
-    }
-
-    connect_scan_out [$block findBTerm "$scan_out\[$chain\]"] $previous
-    puts "scan chain $chain: [llength $order] flops, [llength $blocks] blocks"
+    connect_scan_out $out_port $previous
+    puts "scan chain $chain: [llength $order] flops from the $start end"
   }
 }

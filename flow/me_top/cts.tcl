@@ -88,16 +88,16 @@ set strip_net [clock_net clock_tap_strip]
 [$strip_tap findITerm Y] connect $strip_net
 
 # sinks to taps
-# The partitions' clock pins join their column's tap of the partition tree, and so does
-# the lockup latch ahead of each partition's chain. On the register tree the latch opened
+# The partitions' clock pins join their column's tap of the partition tree, and so do
+# the lockup latches ahead of each partition's chains. On the register tree a latch opened
 # the partitions' insertion delay after their pins, and the slower falling edge of the
 # trunk took about 150 ps more, which left the half cycle into the partition 4 ps short
 # at global route. On the partition's tap it opens half a cycle after the partition's
-# pin, and the top's register or partition that feeds it launches later than it closes.
-# Every other
-# clock pin west of the first column joins the strip's tap, and every other pin the
-# column tap nearest along the spine. Clock gates take the strip's leg ahead of its
-# tap, since their own trees would else come out later than every register.
+# pin, and the scan input or partition that feeds it changes later than it closes. The
+# latches behind u_part7 feed the top's own flops and join the register tree with them.
+# Every other clock pin west of the first column joins the strip's tap, and every other
+# pin the column tap nearest along the spine. Clock gates take the strip's leg ahead of
+# its tap, since their own trees would else come out later than every register.
 set groups {}
 set gate_nets {}
 foreach iterm $sinks {
@@ -109,7 +109,7 @@ foreach iterm $sinks {
     regexp {u_part(\d+)$} [$inst getName] -> index
     set tap part
     set net [lindex $part_nets [expr {$index / 2}]]
-  } elseif {[regexp {^scan_lockup_\d+_u_part(\d+)$} [$inst getName] -> index]} {
+  } elseif {[regexp {^u_scan_lockup_part(\d+)\.} [$inst getName] -> index]} {
     set tap part
     set net [lindex $part_nets [expr {$index / 2}]]
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
@@ -141,6 +141,11 @@ foreach iterm $sinks {
 }
 dict for {tap insts} $groups {
   puts "tap $tap: [llength $insts] clock pins"
+}
+foreach net $part_nets column {0 1 2 3} {
+  set xs [lmap iterm [$net getITerms] {clock_pin_x $iterm}]
+  puts [format "partition tap %d: %d clock pins over %.1f um" $column [llength $xs] \
+    [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
 }
 
 # trees under the taps

@@ -116,45 +116,69 @@ foreach inst [block_instances] {
   }
 }
 
+# lockup latches ahead of the partitions
+# The eight latches ahead of a partition are fenced in the spine at that partition's clock
+# pin, because the clock tree hangs them on its tap. Placed loose, legalization spread
+# them up to 110 um along the spine, and the tap's wire to them broke the clock slew limit.
+# The fences keep clear of the spine's middle row, where the trunk and its taps stand.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set middle_row [expr {$die_middle / $row_height}]
+set lockup_fence_width 6.48
+set half_width [expr {round($lockup_fence_width * $dbu / 2) / $site_width * $site_width}]
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_scan_lockup_part(\d+)\.} [$inst getName] -> index]} {
+    dict lappend lockups $index $inst
+  }
+}
+if {[dict size $lockups] != 8} {
+  error "lockup latches found ahead of [dict size $lockups] partitions, not 8"
+}
+dict for {index latches} $lockups {
+  set part [$block findInst u_part$index]
+  set x [expr {round([clock_pin_x [$part findITerm clk]] * $dbu) / $site_width * $site_width}]
+  if {[[$part getBBox] yMin] > $die_middle} {
+    set first_row [expr {$middle_row + 2}]
+  } else {
+    set first_row [expr {$middle_row - 3}]
+  }
+  fence lockup_part$index [list [expr {$x - $half_width}] [expr {$first_row * $row_height}] \
+    [expr {$x + $half_width}] [expr {($first_row + 2) * $row_height}]] $latches
+}
+
 # first placement, for the chain order only
 global_placement -density $placement_density -skip_routability
 
-# chain n of each partition follows the top's own share of chain n, in partition order
-set parts {}
-foreach inst [block_instances] {
-  regexp {u_part(\d+)$} [$inst getName] -> index
-  lappend parts [list $index $inst]
-}
-set parts [lmap entry [lsort -integer -index 0 $parts] {lindex $entry 1}]
-scan_stitch_chains $scan_chains scan_in scan_out $parts $lockup_master
+# The partitions' chains are carried in the netlist, from scan_in through a lockup latch
+# ahead of each partition to one behind u_part7, which drives scan_out. The top's own
+# flops go between that last latch and scan_out.
+scan_stitch_chains $scan_chains scan_in scan_out output
 global_connect
 
 global_placement -timing_driven -density $placement_density
 
-# Each lockup latch stands in the spine row at its partition's clock pin, since the clock
-# tree hangs it on that partition's tap.
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
+# The latch behind u_part7 stands beside the first of the top's own flops on its chain,
+# and the clock tree hangs it on the top's register tree with that flop. The long way
+# from u_part7 then lies ahead of the latch, where the path has a whole cycle, and only a
+# short hop follows it in the half cycle to the flop.
+set tail_latches 0
 foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} {
+  if {![string match u_scan_lockup_top.* [$inst getName]]} {
     continue
   }
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    set part [$iterm getInst]
-    if {![[$part getMaster] isBlock]} {
-      continue
+    if {[$iterm isInputSignal]} {
+      set flop [$iterm getInst]
+      $inst setLocation {*}[$flop getLocation]
+      $inst setOrient [$flop getOrient]
+      incr tail_latches
     }
-    set x [expr {round([clock_pin_x [$part findITerm clk]] * $dbu) / $site_width * $site_width}]
-    set box [$part getBBox]
-    if {[$box yMin] > [$die yMax] / 2} {
-      set row [expr {[$box yMin] / $row_height - 1}]
-    } else {
-      set row [expr {([$box yMax] + $row_height - 1) / $row_height}]
-    }
-    $inst setLocation $x [expr {$row * $row_height}]
-    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
   }
+}
+if {$tail_latches != $scan_chains} {
+  error "$tail_latches lockup latches behind u_part7 placed beside a flop, not $scan_chains"
 }
 
 buffer_ports
@@ -165,11 +189,11 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 
 # The scan inputs are constant under case analysis in this mode, so repair sees no slew
-# on their nets, which run from the west edge to the first flop of each chain, up to
-# 600 um away, and must meet the limit in shift mode. Each gets repeaters up the strip to
-# the spine and along it to its first flop. Case analysis also keeps shift-mode hold from
-# repair, and the chains that start in the strip missed it by up to 8 ps at FF, so a few
-# delay buffers follow the port's repeater on every scan input.
+# on their nets, which run from the west edge to the lockup latches ahead of u_part0 and
+# must meet the limit in shift mode. Each gets repeaters up the strip to the spine and
+# along it to its latch. Case analysis also keeps shift-mode hold from repair, and chains
+# that started at a flop in the strip missed it by up to 8 ps at FF, so a few delay
+# buffers follow the port's repeater on every scan input.
 proc chain_buffer {name master point net} {
   set buffer [clock_buffer $name $master $point]
   [$buffer findITerm A] connect $net

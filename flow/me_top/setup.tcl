@@ -50,7 +50,6 @@ set bump_pitch 80.0
 # scan
 set scan_chains 8
 set scan_exclude {*_sync.first_stage* *_sync.second_stage*}
-set lockup_master DLLx2_ASAP7_75t_R
 set scan_delay_buffers 6
 
 # placement

@@ -89,6 +89,7 @@ module me_top (
   logic [127:0] part_res_data [8];
   logic [7:0] part_res_last;
   logic [7:0] scan_link [9];
+  logic [7:0] part_scan_in [8];
 
   logic [3:0] result_valid;
   logic [3:0] result_ready;
@@ -260,10 +261,67 @@ module me_top (
   // no word is tagged beyond the last column
   assign east_ready[3] = 1'b0;
 
-  // partitions, upper row u_part(2k) and lower row u_part(2k+1) in spine column k
+  // scan chains
+  // Chain n enters chain n of u_part0 to u_part7 in turn, each through a lockup latch,
+  // and leaves the last partition through one more. Placement stitches the top's own
+  // flops of chain n between that latch and scan_out[n].
   assign scan_link[0] = scan_in;
-  assign scan_out = scan_link[8];
 
+  me_scan_lockup u_scan_lockup_part0 (
+    .clk(clk),
+    .scan_in(scan_link[0]),
+    .scan_out(part_scan_in[0])
+  );
+
+  me_scan_lockup u_scan_lockup_part1 (
+    .clk(clk),
+    .scan_in(scan_link[1]),
+    .scan_out(part_scan_in[1])
+  );
+
+  me_scan_lockup u_scan_lockup_part2 (
+    .clk(clk),
+    .scan_in(scan_link[2]),
+    .scan_out(part_scan_in[2])
+  );
+
+  me_scan_lockup u_scan_lockup_part3 (
+    .clk(clk),
+    .scan_in(scan_link[3]),
+    .scan_out(part_scan_in[3])
+  );
+
+  me_scan_lockup u_scan_lockup_part4 (
+    .clk(clk),
+    .scan_in(scan_link[4]),
+    .scan_out(part_scan_in[4])
+  );
+
+  me_scan_lockup u_scan_lockup_part5 (
+    .clk(clk),
+    .scan_in(scan_link[5]),
+    .scan_out(part_scan_in[5])
+  );
+
+  me_scan_lockup u_scan_lockup_part6 (
+    .clk(clk),
+    .scan_in(scan_link[6]),
+    .scan_out(part_scan_in[6])
+  );
+
+  me_scan_lockup u_scan_lockup_part7 (
+    .clk(clk),
+    .scan_in(scan_link[7]),
+    .scan_out(part_scan_in[7])
+  );
+
+  me_scan_lockup u_scan_lockup_top (
+    .clk(clk),
+    .scan_in(scan_link[8]),
+    .scan_out(scan_out)
+  );
+
+  // partitions, upper row u_part(2k) and lower row u_part(2k+1) in spine column k
   me_part u_part0 (
     .clk(clk),
     .rst_n(spine_reset_n[0]),
@@ -279,7 +337,7 @@ module me_top (
     .res_data(part_res_data[0]),
     .res_last(part_res_last[0]),
     .scan_en(scan_en),
-    .scan_in(scan_link[0]),
+    .scan_in(part_scan_in[0]),
     .scan_out(scan_link[1])
   );
 
@@ -298,7 +356,7 @@ module me_top (
     .res_data(part_res_data[1]),
     .res_last(part_res_last[1]),
     .scan_en(scan_en),
-    .scan_in(scan_link[1]),
+    .scan_in(part_scan_in[1]),
     .scan_out(scan_link[2])
   );
 
@@ -317,7 +375,7 @@ module me_top (
     .res_data(part_res_data[2]),
     .res_last(part_res_last[2]),
     .scan_en(scan_en),
-    .scan_in(scan_link[2]),
+    .scan_in(part_scan_in[2]),
     .scan_out(scan_link[3])
   );
 
@@ -336,7 +394,7 @@ module me_top (
     .res_data(part_res_data[3]),
     .res_last(part_res_last[3]),
     .scan_en(scan_en),
-    .scan_in(scan_link[3]),
+    .scan_in(part_scan_in[3]),
     .scan_out(scan_link[4])
   );
 
@@ -355,7 +413,7 @@ module me_top (
     .res_data(part_res_data[4]),
     .res_last(part_res_last[4]),
     .scan_en(scan_en),
-    .scan_in(scan_link[4]),
+    .scan_in(part_scan_in[4]),
     .scan_out(scan_link[5])
   );
 
@@ -374,7 +432,7 @@ module me_top (
     .res_data(part_res_data[5]),
     .res_last(part_res_last[5]),
     .scan_en(scan_en),
-    .scan_in(scan_link[5]),
+    .scan_in(part_scan_in[5]),
     .scan_out(scan_link[6])
   );
 
@@ -393,7 +451,7 @@ module me_top (
     .res_data(part_res_data[6]),
     .res_last(part_res_last[6]),
     .scan_en(scan_en),
-    .scan_in(scan_link[6]),
+    .scan_in(part_scan_in[6]),
     .scan_out(scan_link[7])
   );
 
@@ -412,7 +470,7 @@ module me_top (
     .res_data(part_res_data[7]),
     .res_last(part_res_last[7]),
     .scan_en(scan_en),
-    .scan_in(scan_link[7]),
+    .scan_in(part_scan_in[7]),
     .scan_out(scan_link[8])
   );
 
