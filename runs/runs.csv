@@ -40,3 +40,9 @@ pins-1,4539892,me_part,detailed route,6,,,,,0,,,no M6 within 0.2 um of the pin e
 pins-1,4539892,me_part,final,6,29.3,0,9.4,,0,,,extracted; sign-off routing, slack (+34.2/+9.3 ps) and electrical passed; record pins-1.rst
 pins-1,4539892,me_top,detailed route,6,,,,,0,,,keep-out views; 10 on the views without it, all at res_data[0]; record pins-1.rst
 pins-1,4539892,me_top,final,6,0.0,0,11.1,,0,,,extracted; sign-off routing and lvs: 0 violations, 0 shorts; record pins-1.rst
+scan-1,9ae5afd,me_top,synthesis,6,6,,,,,2019,13082,72 lockup latches in the RTL; estimate of the layout; record scan-1.rst
+scan-1,9ae5afd,me_top,clock tree,6,0.0,0,10.1,,,,,partition taps 19 clock pins within 5.7 um; record scan-1.rst
+scan-1,9ae5afd,me_top,global route,6,0.0,0,10.1,0,,,,record scan-1.rst
+scan-1,9ae5afd,me_top,detailed route,6,,,,,10,,,router faults at the partition pins; record scan-1.rst
+scan-1,9ae5afd,me_top,final,6,0.0,0,9.9,,10,3136,21915,extracted; partition tap nets 23 to 25 um; record scan-1.rst
+scan-1,9ae5afd,me_top,sign-off,6,0.0,,10.0,,,,,seven checks pass (equiv rtl clocks structure crossings slack electrical); lockup clock slew 19.0 ps at TT; record scan-1.rst
