@@ -1023,17 +1023,18 @@ supply pins. With one M5 strap of each supply over each macro and M6
 straps 10.8 µm apart, sign-off read 2.29% of drop at the clock buffers in
 the logic column's corners, most of it along the rails between M5 straps
 (run ``route-1``). The top grid has its own rails and M5 and M6 straps where
-its cells stand, M7 straps every 21.6 µm that reach the partitions' M6
-straps, and M8 and M9 straps over the whole die. It is fed at bump sites
-on M9, each rail every 80 µm.
+its cells stand, M7 straps that reach the partitions' M6 straps, and M8
+and M9 straps over the whole die. It is fed at bumps on M9, each rail
+every 38.02 µm in x and y. The top grid is derived below.
 
 Static IR drop is limited to 3% per rail. A partition is fed through the
 top grid, so the two drops add, and the limit is shared as 1.0% inside a
 partition (7 mV at the typical 0.7 V) and 2.0% in the top grid (14 mV).
 The top grid gets the larger share because it carries the current of all
-eight partitions and its own cells from bumps 80 µm apart, while inside a
+eight partitions and its own cells from the bumps, while inside a
 partition the current comes down from the M6 straps over short M5 and
-rail segments.
+rail segments. The sign-off IR analysis runs at the typical corner, where
+the supply is 0.7 V.
 
 The analysis adds these figures to the cell power from the workload
 activity:
@@ -1069,10 +1070,92 @@ activity:
      - 480
 
 The macros alone draw about 86 mA per partition and 690 mA for the die at
-0.7 V. The cell power will come from the activity of the workload runs in
-the sign-off IR analysis, which has not been run yet.
+0.7 V. With the cell power of the workload, each partition draws 127.3 mW
+in its own sign-off run and the top's cells 11 mW, 1.03 W for the die, or
+1.47 A on each rail (5.2 µA per µm² of die).
 
 SLVT cells are at most 35% of the cells at each level.
+
+Top grid
+--------
+
+The top grid is fed at bumps on M9 and must bring the current of the
+eight partitions and of its own cells to within 14 mV of the bumps.
+
+A bump of each rail every *p* in x and y carries 5.2 µA/µm² × *p*². From
+a pad of radius *a* into a mesh of *R*\ :sub:`s` ohms a square, the
+current spreads over a cell of radius *b* = *p*/√π with a drop of about
+*I R*\ :sub:`s`/2π × (ln(*b*/*a*) − ½). M9 is 0.4 Ω a square in sign-off
+and at most 2 µm wide, so each rail has a 1.6 µm M9 strap every 5.43 µm
+and a 1.6 µm M8 strap every 5.4 µm, which gives each rail about
+1.36 Ω a square in either direction. With *a* = 8 µm (a 16 µm pad):
+
+=========================  ==========  ==========
+bump pitch of each rail    80 µm       38.02 µm
+=========================  ==========  ==========
+current per bump           33 mA       7.4 mA
+spreading in M9 and M8     8.8 mV      0.8 mV
+=========================  ==========  ==========
+
+The analysis does not draw a partition's current over its area. It draws
+it where each of its M6 pin straps has a shape centre: the middle of the
+218.6 µm strap and the 32 nm piece at either end. Each partition's
+182 mA therefore enters the top grid along three lines 146 µm long, and the
+bumps next to them carry two to three times the average. At 80 µm these
+bumps alone would take the share, and the pitch is made a sixth of the
+column pitch (228.14 µm), 38.02 µm, so that the lattice repeats with the
+partitions.
+
+Bump columns are 19.01 µm apart and alternate between VDD and VSS. In a
+column the bumps are 38.02 µm apart, and the two rails are staggered by
+half that, so that bumps of opposite rails are at least 26.9 µm apart.
+Every partition's centre lies midway between a VDD and a VSS column, and
+a column of each rail stands 4.75 µm inside one edge of every partition.
+Sixteen rows are centred on the die. The two outer columns are moved in
+so that their pads stay inside the die. That gives 400 bumps, 200 on each
+rail. Each bump feeds the grid at nine points, on the three straps of its
+rail under the pad, at the pad's centre and 6.4 µm either side. The
+floorplan writes the sites to ``bumps.txt`` and the feed points, in the
+form of the sign-off configuration's power sources, to ``sources.toml``.
+
+========  ========  ==================  ===============================  ==========================
+layer     width     each rail every     placed                           vias to the layer below
+========  ========  ==================  ===============================  ==========================
+M9        1.6 µm    5.432 µm            VDD straps under VDD columns,    196 cuts, 0.03 Ω
+                                        VSS straps under VSS columns
+M8        1.6 µm    5.4 µm              0.885 µm from the pin straps     147 cuts, 0.06 Ω
+                                        of both partition rows
+M7        0.544 µm  21.6 µm             and a pair over the west end,    28 cuts, 0.29 Ω
+                                        centre and east end of each
+                                        partition
+M5        0.12 µm   10.8 µm             and a pair at the strip's east   2 cuts, 5.9 Ω
+                                        edge
+========  ========  ==================  ===============================  ==========================
+
+The M9 pitch is two sevenths of the column step, so that a VDD strap lies
+under the middle of every VDD column and a VSS strap under every VSS
+column, with 1.12 µm between straps of opposite rails. The M8 straps
+follow the partitions' pin pitch. The two rows' pins are 1.77 µm out of
+step, so the straps lie midway, and the current from each pin strap rises
+less than 0.9 µm along M7 between the two via arrays. The vias from M6 to
+M7 are 7 by 4 arrays at a 78 nm pitch.
+
+Each M6 pin strap is 0.288 µm wide (1.32 Ω/µm) and carries 6.7 mA of its
+partition's current, about 3 mA at each of the three places where the
+analysis draws it. With M7 straps 21.6 µm apart at no particular offset,
+the nearest one stood up to 7.5 µm from those places, 10 Ω of pin strap
+and 34 mV. With an M7 strap over each place, at most 1.3 µm away, and a
+28-cut array, a place is about 2 Ω from M7. The partitions' pins then see
+no more drop than the top's own worst cells on VDD, and 0.4 mV more on VSS
+(run ``ir-1``):
+
+====================================  ========  ========
+drop at the typical corner            VDD       VSS
+====================================  ========  ========
+worst partition pin                   6.9 mV    7.6 mV
+worst top cell                        11.8 mV   7.2 mV
+worst, as a share of 0.7 V            1.69%     1.08%
+====================================  ========  ========
 
 Scan
 ====

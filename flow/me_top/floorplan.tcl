@@ -148,41 +148,97 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The package feeds each supply at bumps on M9, each rail every 80 um along x and y and
-# the two rails staggered by half that, so each M9 strap runs under a column of its own
-# rail's bumps. M9 is thin, and with M8 straps 40 um apart each bump's current ran up
-# to 20 um along a 1.6 um strap, which alone took about 100 mV, so the M9 straps are
-# 6 um wide and an M8 strap of each supply lies every 10 um.
+# bump lattice
+# Each rail has a bump every sixth of the column pitch (38.02 um) along x and y, and the
+# two rails are staggered by half that. The lattice is set so that every partition's
+# centre lies midway between a VDD and a VSS column, which also puts a column of each
+# rail 4.75 um inside one edge of every partition.
+set rail_pitch [expr {$column_pitch / 6}]
+set bump_step [expr {$rail_pitch / 2}]
+set vdd_column [expr {$first_x + $part_width / 2 - $bump_step / 2}]
+
+# partition pin straps
+# Sign-off draws a block's current at the centre and at both end pieces of each of its
+# M6 pin straps, so the top's M7 straps are set right over those three places in every
+# partition, and an M8 strap of each supply lies every 5.4 um along the pins. The two
+# rows' pins are 1.77 um out of step, so the M8 straps lie midway between them.
+set pin_centres {}
+foreach mpin [[$part_master findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$part_master getWidth] / 2} {
+      lappend pin_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+set pin_centres [lsort -integer $pin_centres]
+set pin_pitch [expr {[lindex $pin_centres 1] - [lindex $pin_centres 0]}]
+set upper_phase [expr {([dict get $row_y upper] + [lindex $pin_centres 0]) % $pin_pitch}]
+set lower_phase [expr {([dict get $row_y lower] + $part_dbu - [lindex $pin_centres 0]) % $pin_pitch}]
+if {abs($upper_phase - $lower_phase) > $pin_pitch / 2} {
+  set lower_phase [expr {$lower_phase + ($lower_phase < $upper_phase ? $pin_pitch : -$pin_pitch)}]
+}
+set m8_offset [expr {(($upper_phase + $lower_phase) / 2 + $pin_pitch) % $pin_pitch / double($dbu)}]
+set m8_pitch [expr {$pin_pitch / double($dbu)}]
+puts [format "M6 pins every %.2f um, rows at phase %.3f and %.3f um, M8 at %.3f um" $m8_pitch \
+  [expr {$upper_phase / double($dbu)}] [expr {$lower_phase / double($dbu)}] $m8_offset]
+
+# M9 is 0.4 ohm a square in sign-off and may be at most 2 um wide, so each rail has a
+# 1.6 um strap every 5.43 um, three of them under every bump of that rail. The pitch is
+# two sevenths of the bump step, so that VDD straps are centred under the VDD columns
+# and VSS straps under the VSS columns.
+set m9_pitch [expr {$bump_step / 3.5}]
+set m9_offset [expr {fmod($vdd_column, $m9_pitch)}]
+if {$m9_offset < 0.8} {
+  set m9_offset [expr {$m9_offset + $m9_pitch}]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+
+# The strip's last VDD strap on M5 lies 10.3 um from its east edge, where hold buffers
+# crowd at the fetch pins and the rails alone took 5.4 mV, so a pair of M5 straps runs
+# along that edge.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.3 -pitch 1.0 -offset [expr {$first_x - 1.1}] \
+  -number_of_straps 1 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {$bump_pitch / 8}] -offset [expr {$bump_pitch / 32}]
-add_pdn_stripe -grid core -layer M9 -width 6.0 -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch \
+  -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch \
+  -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The partitions' supply pins are their M6 straps, reached from the M7 straps above.
+# The partitions' supply pins are their M6 straps. A pair of M7 straps stands over the
+# west end, the centre and the east end of each partition, besides the core's.
+# The vias from M6 to M7 are 28-cut arrays at a 78 nm pitch, 0.29 ohm each.
 define_pdn_grid -name partitions -macro -cells {me_part} -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+foreach offset [list 0.4 [expr {$part_width / 2 - 0.45}] [expr {$part_width - 1.45}]] {
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.3 -pitch 2.0 -offset $offset \
+    -number_of_straps 1 -snap_to_grid -starts_with POWER
+}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 pdngen
 
 # bump sites
-# Each M9 strap gets a bump every 80 um, the rows of the two rails staggered by 40 um
-# and centred on the die. The sites are written for the sign-off configuration, whose
-# IR analysis feeds the grid at them.
-set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
-set first_row [expr {($die_height - ($bump_rows - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
-file mkdir $build_dir/floorplan
-set stream [open $build_dir/floorplan/bumps.txt w]
-set bump_count 0
-foreach net_name {VDD VSS} row_shift {0 0.5} {
+# Pads are 16 um and are kept inside the die. Each bump feeds the grid at nine points,
+# on the three straps of its rail under the pad at its centre and 6.4 um either side.
+# The sites go to bumps.txt and the feed points, in the form of the sign-off
+# configuration's power sources, to sources.toml.
+set pad_half 8.0
+set strap_half 0.8
+set first_column [expr {int(ceil(-$vdd_column / $bump_step))}]
+set last_column [expr {int(floor(($die_width - $vdd_column) / $bump_step))}]
+set row_count [expr {int(floor(($die_height - 2 * $pad_half) / $bump_step)) + 1}]
+set first_row [expr {($die_height - ($row_count - 1) * $bump_step) / 2}]
+foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -191,18 +247,50 @@ foreach net_name {VDD VSS} row_shift {0 0.5} {
       }
     }
   }
-  foreach x [lsort -real -unique $straps] {
-    for {set row 0} {$row < $bump_rows} {incr row} {
-      set y [expr {$first_row + ($row + $row_shift) * $bump_pitch}]
-      if {$y < $die_height} {
-        puts $stream [format "%s %.2f %.2f" $net_name $x $y]
-        incr bump_count
+  dict set m9_straps $net_name [lsort -real -unique $straps]
+}
+
+file mkdir $build_dir/floorplan
+set sites [open $build_dir/floorplan/bumps.txt w]
+set bump_count 0
+dict set points VDD {}
+dict set points VSS {}
+for {set column $first_column} {$column <= $last_column} {incr column} {
+  set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  set x [expr {min(max($vdd_column + $column * $bump_step, $pad_half), $die_width - $pad_half)}]
+  for {set row [expr {($column - $first_column) % 2}]} {$row < $row_count} {incr row 2} {
+    set y [expr {$first_row + $row * $bump_step}]
+    set straps_under 0
+    foreach strap [dict get $m9_straps $net_name] {
+      if {abs($strap - $x) <= $pad_half - $strap_half} {
+        foreach shift {-6.4 0.0 6.4} {
+          dict lappend points $net_name [format {["M9", %.3f, %.2f]} $strap [expr {$y + $shift}]]
+        }
+        incr straps_under
       }
     }
+    if {$straps_under == 0} {
+      error [format "no %s strap under the bump at %.2f %.2f" $net_name $x $y]
+    }
+    puts $sites [format "%s %.3f %.2f %d" $net_name $x $y $straps_under]
+    incr bump_count
   }
 }
+close $sites
+
+set stream [open $build_dir/floorplan/sources.toml w]
+foreach net_name {VDD VSS} {
+  puts $stream "sources.$net_name = \["
+  set entries [dict get $points $net_name]
+  for {set index 0} {$index < [llength $entries]} {incr index 3} {
+    set line [join [lrange $entries $index [expr {$index + 2}]] ", "]
+    puts $stream "  $line[expr {$index + 3 < [llength $entries] ? "," : ""}]"
+  }
+  puts $stream "\]"
+}
 close $stream
-puts "bumps: $bump_count on M9"
+puts [format "bumps: %d on M9, each rail every %.3f um, %d and %d feed points" $bump_count $rail_pitch \
+  [llength [dict get $points VDD]] [llength [dict get $points VSS]]]
 
 # pins
 # The fetch streams leave the strip's south end and the results its north end, on M5

@@ -45,7 +45,6 @@ set tap_distance 25
 set strip_width 40.0
 set column_channel 9.5
 set spine_width 9.9
-set bump_pitch 80.0
 
 # scan
 set scan_chains 8
