@@ -60,6 +60,7 @@ me_top_RUNS := workload held_partition backpressure axil reset_core reset_regist
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/eco.mk
 include flow/netsim.mk
 
 .PHONY: all synth synth-part synth-top eq-part eq-part-placed early-part early-top \
@@ -118,7 +119,7 @@ sim-top:
 # the benches and mutants run beside the partition's flow to global placement
 ci-synth: synth-part synth-top eq-part
 
-ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest
+ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest eco-selftest
 
 ci:
 	$(MAKE) model-test
@@ -137,12 +138,17 @@ clean-synth:
 SIGNOFF_OUT := $(BUILD)/signoff
 RECORD ?=
 
-.PHONY: signoff signoff-part signoff-top flat-timing flat-timing-selftest ir-split ir-split-selftest
+.PHONY: signoff signoff-part signoff-top layout-top-on-part flat-timing flat-timing-selftest ir-split ir-split-selftest
 
 signoff-part: layout-part
 	signoff run signoff/me_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_part $(RECORD)
 
-signoff-top: layout-top
+# With make -j 2 the top is laid out on the partition's views while the partition's run
+# goes on. The top's run follows that run, since its level check reads the partition's report.
+layout-top-on-part: layout-part
+	$(MAKE) layout-top
+
+signoff-top: layout-top-on-part signoff-part
 	signoff run signoff/me_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_top $(RECORD)
 
 # flat timing of the whole hierarchy, from the netlists and parasitics that the sign-off
@@ -190,4 +196,5 @@ signoff: signoff-part signoff-top
 	$(MAKE) check-final-part check-final-top check-selftest || status=1; \
 	$(MAKE) scan-flush-part scan-flush-top reset-x-top netsim-selftest || status=1; \
 	$(MAKE) ir-split ir-split-selftest || status=1; \
+	$(MAKE) count-banned eco-selftest || status=1; \
 	exit $$status

@@ -46,3 +46,6 @@ scan-1,9ae5afd,me_top,global route,6,0.0,0,10.1,0,,,,record scan-1.rst
 scan-1,9ae5afd,me_top,detailed route,6,,,,,10,,,router faults at the partition pins; record scan-1.rst
 scan-1,9ae5afd,me_top,final,6,0.0,0,9.9,,10,3136,21915,extracted; partition tap nets 23 to 25 um; record scan-1.rst
 scan-1,9ae5afd,me_top,sign-off,6,0.0,,10.0,,,,,seven checks pass (equiv rtl clocks structure crossings slack electrical); lockup clock slew 19.0 ps at TT; record scan-1.rst
+ir-1,856d359,me_top,global route,6,-1.2,-2.1,10.1,3,,,,bumps every 38.02 um; one track over on 3 spine gcell edges where the d40f9f2 grid had 0 on the same inputs; record ir-1.rst
+ir-1,856d359,me_top,detailed route,6,,,,,10,,,same 10 faults at the partition pin edges as the d40f9f2 grid; record ir-1.rst
+ir-1,856d359,me_top,final,6,0.0,0,6.4,,10,3213,,extracted; sign-off ir VDD 1.69% VSS 1.08%; record ir-1.rst
