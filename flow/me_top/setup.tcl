@@ -54,7 +54,7 @@ set scan_delay_buffers 6
 # placement
 set placement_density 0.6
 set port_density 0.3
-set slew_margin 15
+set slew_margin 30
 set repeater_master BUFx12f_ASAP7_75t_R
 set repeater_pitch 150.0
 
