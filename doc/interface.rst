@@ -237,8 +237,10 @@ Ports of me_top
      - out
      - 8
      - ``clk``
-     - Scan chain outputs, 0 in the RTL (the chains are inserted by the
-       flow)
+     - Scan chain outputs. The RTL carries each chain through the
+       partitions and their lockup latches, and reads 0 there because the
+       partitions' own chains are inserted by the flow, as are the top's
+       own flops ahead of each output.
 
 The AXI4-Lite port has no ``axil_awprot`` or ``axil_arprot``. No
 combinational path runs from an input to an output. Every output is
