@@ -49,3 +49,6 @@ scan-1,9ae5afd,me_top,sign-off,6,0.0,,10.0,,,,,seven checks pass (equiv rtl cloc
 ir-1,856d359,me_top,global route,6,-1.2,-2.1,10.1,3,,,,bumps every 38.02 um; one track over on 3 spine gcell edges where the d40f9f2 grid had 0 on the same inputs; record ir-1.rst
 ir-1,856d359,me_top,detailed route,6,,,,,10,,,same 10 faults at the partition pin edges as the d40f9f2 grid; record ir-1.rst
 ir-1,856d359,me_top,final,6,0.0,0,6.4,,10,3213,,extracted; sign-off ir VDD 1.69% VSS 1.08%; record ir-1.rst
+release-1,4539892,me_part,final,6,40.6,0,9.6,,0,9852,57100,first release with x1 flops; 13581 SDFHx1 and 57 SLVT inverted and-or cells; utilization 54.17%; record release-1.rst
+release-1,4539892,me_part,sign-off,6,47.0,,9.6,,0,9852,57100,whole run FAIL only on two stale pending rows and the record check; record release-1.rst
+eco-1,d19c0dd,me_part,final,6,38.9,0,10.7,,0,,,trial ECO on the layout of 4539892: 13638 cells swapped, none of 43462 unreplaced cells moved, 55.27%; record eco-1.rst
