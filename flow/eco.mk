@@ -63,6 +63,9 @@ $(ECO_PART)/views/me_part_%.lib: $(ECO_PART)/final/me_part.odb $(ECO_PART)/final
 	$(call run_stage,me_part,views,CORNER=$* $(PART_ENV) BUILD_DIR=$(ECO_PART))
 	@mv $(@D)/views.log $(@D)/views_$*.log
 
+$(ECO_PART)/views/me_part_TT.lib: | $(ECO_PART)/views/me_part_SS.lib
+$(ECO_PART)/views/me_part_FF.lib: | $(ECO_PART)/views/me_part_TT.lib
+
 eco-views-part: $(ECO_PART)/views/me_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(ECO_PART)/views/me_part_$(corner).lib)
 
 # top, on the partition's views after its ECO

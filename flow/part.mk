@@ -73,6 +73,10 @@ $(PART_BUILD)/views/me_part_%.lib: $(PART_BUILD)/final/me_part.odb $(PART_BUILD)
 	$(call run_stage,me_part,views,CORNER=$* $(PART_ENV))
 	@mv $(@D)/views.log $(@D)/views_$*.log
 
+# the sessions run one after another, since each logs to views.log in the same folder
+$(PART_BUILD)/views/me_part_TT.lib: | $(PART_BUILD)/views/me_part_SS.lib
+$(PART_BUILD)/views/me_part_FF.lib: | $(PART_BUILD)/views/me_part_TT.lib
+
 $(PART_BUILD)/views/me_part.%: $(PART_BUILD)/final/me_part.%
 	@mkdir -p $(@D)
 	cp $< $@
