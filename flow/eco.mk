@@ -4,7 +4,7 @@ ECO_PART := $(ECO_BUILD)/me_part
 ECO_TOP := $(ECO_BUILD)/me_top
 ECO_FLOW := flow/eco/eco.tcl flow/lib/common.tcl tools/pnr_hooks.tcl
 
-.PHONY: kit-update eco-part eco-top eco-views-part check-eco-part check-eco-top eco-selftest count-banned
+.PHONY: kit-update eco-part eco-top eco-views-part eco-views-top check-eco-part check-eco-top eco-selftest count-banned
 
 # the updated platform: banned cells, layer RC and extraction rules
 kit-update: $(KIT_UPDATE)/changes.txt
@@ -66,7 +66,17 @@ $(ECO_PART)/views/me_part_%.lib: $(ECO_PART)/final/me_part.odb $(ECO_PART)/final
 $(ECO_PART)/views/me_part_TT.lib: | $(ECO_PART)/views/me_part_SS.lib
 $(ECO_PART)/views/me_part_FF.lib: | $(ECO_PART)/views/me_part_TT.lib
 
-eco-views-part: $(ECO_PART)/views/me_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(ECO_PART)/views/me_part_$(corner).lib)
+$(ECO_PART)/views/me_part.%: $(ECO_PART)/final/me_part.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_PART)/views/me_part.%.sdc: constraints/me_part.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-views-part: $(ECO_PART)/views/me_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(ECO_PART)/views/me_part_$(corner).lib) \
+	$(foreach kind,v spef gds,$(ECO_PART)/views/me_part.$(kind)) \
+	$(foreach mode,$(PART_VIEW_MODES),$(ECO_PART)/views/me_part.$(mode).sdc)
 
 # top, on the partition's views after its ECO
 ECO_PART_VIEWS := $(ECO_PART)/views/me_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(ECO_PART)/views/me_part_$(corner).lib)
@@ -89,6 +99,35 @@ $(ECO_TOP)/final/me_top.odb $(ECO_TOP)/final/me_top.def $(ECO_TOP)/final/me_top.
 ECO_PART_GDS = $(wildcard $(ECO_PART)/final/me_part.gds)
 $(ECO_TOP)/final/me_top.gds: $(ECO_TOP)/final/me_top.def
 	$(call stream_gds,$<,$@,$(ECO_PART)/views/me_part.lef,$(ECO_PART_GDS))
+
+# the top's views after the ECO, each corner with the partition's view after its own ECO
+ECO_TOP_VIEW_ENV = $(TOP_ENV) BUILD_DIR=$(ECO_TOP) PART_VIEWS=$(ECO_PART)/views
+
+$(ECO_TOP)/views/me_top.lef $(ECO_TOP)/views/me_top_SS.lib &: $(ECO_TOP)/final/me_top.odb \
+		$(ECO_TOP)/final/me_top.spef flow/me_top/views.tcl
+	$(call run_stage,me_top,views,CORNER=SS $(ECO_TOP_VIEW_ENV))
+	@mv $(@D)/views.log $(@D)/views_SS.log
+	@grep -h "straps on M9\|^worst slack" $(@D)/views_SS.log
+
+$(ECO_TOP)/views/me_top_%.lib: $(ECO_TOP)/final/me_top.odb $(ECO_TOP)/final/me_top.spef flow/me_top/views.tcl
+	$(call run_stage,me_top,views,CORNER=$* $(ECO_TOP_VIEW_ENV))
+	@mv $(@D)/views.log $(@D)/views_$*.log
+	@grep -h "^worst slack" $(@D)/views_$*.log
+
+$(ECO_TOP)/views/me_top_TT.lib: | $(ECO_TOP)/views/me_top_SS.lib
+$(ECO_TOP)/views/me_top_FF.lib: | $(ECO_TOP)/views/me_top_TT.lib
+
+$(ECO_TOP)/views/me_top.%: $(ECO_TOP)/final/me_top.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/views/me_top.%.sdc: constraints/me_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-views-top: $(ECO_TOP)/views/me_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/views/me_top_$(corner).lib) \
+	$(foreach kind,v spef gds,$(ECO_TOP)/views/me_top.$(kind)) \
+	$(foreach mode,$(TOP_VIEW_MODES),$(ECO_TOP)/views/me_top.$(mode).sdc)
 
 # own checks of the ECO: no banned cell left, the location rule, and utilization
 ECO_MOVES_MIN := 90

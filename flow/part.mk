@@ -81,12 +81,15 @@ $(PART_BUILD)/views/me_part.%: $(PART_BUILD)/final/me_part.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(PART_BUILD)/views/me_part.sdc: $(PART_SDC)
+# constraints of each mode
+PART_VIEW_MODES := func shift
+$(PART_BUILD)/views/me_part.%.sdc: constraints/me_part.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 views-part: $(PART_BUILD)/views/me_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_BUILD)/views/me_part_$(corner).lib) \
-	$(foreach kind,v spef gds sdc,$(PART_BUILD)/views/me_part.$(kind))
+	$(foreach kind,v spef gds,$(PART_BUILD)/views/me_part.$(kind)) \
+	$(foreach mode,$(PART_VIEW_MODES),$(PART_BUILD)/views/me_part.$(mode).sdc)
 
 gds-part: $(PART_BUILD)/final/me_part.gds
 

@@ -10,7 +10,7 @@ TOP_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BUI
 	PART_VIEWS=$(PART_VIEWS)
 
 .PHONY: floorplan-top place-top cts-top route-top droute-top fill-top final-top gds-top picture-top \
-	layout-top check-top check-route-top check-final-top
+	layout-top check-top check-route-top check-final-top views-top
 
 # top
 floorplan-top: $(TOP_BUILD)/floorplan/me_top.odb
@@ -22,7 +22,7 @@ fill-top: $(TOP_BUILD)/fill/me_top.odb
 final-top: $(TOP_BUILD)/final/me_top.odb
 gds-top: $(TOP_BUILD)/final/me_top.gds
 picture-top: $(TOP_BUILD)/final/me_top.png
-layout-top: final-top gds-top picture-top check-top check-route-top
+layout-top: final-top gds-top views-top picture-top check-top check-route-top
 
 # The partition's files are hashed into the stamps but are no prerequisites, so that the
 # top's make never runs the partition's own rules.
@@ -85,6 +85,38 @@ $(TOP_BUILD)/final/gds_inputs.sha256: $(TOP_BUILD)/final/me_top.def FORCE
 
 $(TOP_BUILD)/final/me_top.gds: $(TOP_BUILD)/final/gds_inputs.sha256
 	$(call stream_gds,$(TOP_BUILD)/final/me_top.def,$@,$(PART_VIEWS)/me_part.lef,$(PART_GDS))
+
+# hand-off views, each corner's timing view from a session of its own with the partition's
+# view of that corner, and the constraints of each mode
+TOP_VIEW_CORNERS := SS TT FF
+TOP_VIEW_MODES := func shift
+$(TOP_BUILD)/views/me_top.lef $(TOP_BUILD)/views/me_top_SS.lib &: $(TOP_BUILD)/final/me_top.odb \
+		$(TOP_BUILD)/final/me_top.spef flow/me_top/views.tcl
+	$(call run_stage,me_top,views,CORNER=SS $(TOP_ENV))
+	@mv $(@D)/views.log $(@D)/views_SS.log
+	@grep -h "straps on M9\|^worst slack" $(@D)/views_SS.log
+
+$(TOP_BUILD)/views/me_top_%.lib: $(TOP_BUILD)/final/me_top.odb $(TOP_BUILD)/final/me_top.spef \
+		flow/me_top/views.tcl
+	$(call run_stage,me_top,views,CORNER=$* $(TOP_ENV))
+	@mv $(@D)/views.log $(@D)/views_$*.log
+	@grep -h "^worst slack" $(@D)/views_$*.log
+
+# the sessions run one after another, since each logs to views.log in the same folder
+$(TOP_BUILD)/views/me_top_TT.lib: | $(TOP_BUILD)/views/me_top_SS.lib
+$(TOP_BUILD)/views/me_top_FF.lib: | $(TOP_BUILD)/views/me_top_TT.lib
+
+$(TOP_BUILD)/views/me_top.%: $(TOP_BUILD)/final/me_top.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_BUILD)/views/me_top.%.sdc: constraints/me_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views-top: $(TOP_BUILD)/views/me_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/views/me_top_$(corner).lib) \
+	$(foreach kind,v spef gds,$(TOP_BUILD)/views/me_top.$(kind)) \
+	$(foreach mode,$(TOP_VIEW_MODES),$(TOP_BUILD)/views/me_top.$(mode).sdc)
 
 # pictures come from the open tools, which read the DEF
 $(TOP_BUILD)/route/me_top.png $(TOP_BUILD)/route/density.png &: $(TOP_BUILD)/route/me_top.def \
