@@ -52,3 +52,5 @@ ir-1,856d359,me_top,final,6,0.0,0,6.4,,10,3213,,extracted; sign-off ir VDD 1.69%
 release-1,4539892,me_part,final,6,40.6,0,9.6,,0,9852,57100,first release with x1 flops; 13581 SDFHx1 and 57 SLVT inverted and-or cells; utilization 54.17%; record release-1.rst
 release-1,4539892,me_part,sign-off,6,47.0,,9.6,,0,9852,57100,whole run FAIL only on two stale pending rows and the record check; record release-1.rst
 eco-1,d19c0dd,me_part,final,6,38.9,0,10.7,,0,,,trial ECO on the layout of 4539892: 13638 cells swapped, none of 43462 unreplaced cells moved, 55.27%; record eco-1.rst
+eco-2,2ee6781,me_part,final,6,21.6,0,10.3,0,0,10056,57125,ECO on the first release: 13770 cells swapped, none of 43342 unreplaced cells moved, 55.28%; sign-off subset passes; record eco-2.rst
+eco-2,2ee6781,me_top,final,6,0.0,0,11.0,0,0,3182,21937,ECO on the first release: 3467 cells swapped, none of 17346 unreplaced cells moved; sign-off routing fails at 14 partition edges; record eco-2.rst

@@ -172,6 +172,19 @@ foreach inst [$block getInsts] {
   dict incr swap_counts [banned_class $master_name]
 }
 
+# The router writes no congestion report when nothing overflows.
+proc route_overflow {report summary} {
+  if {[file exists $report]} {
+    report_overflow $report $summary
+  } else {
+    set stream [open $summary w]
+    puts $stream "overflow 0 tracks in 0 gcells"
+    close $stream
+    puts "overflow 0 tracks in 0 gcells"
+  }
+}
+
+file delete $stage_dir/congestion.rpt $stage_dir/congestion_repaired.rpt
 set unchanged [dict create]
 dict for {name state} $start_cells {
   if {![dict exists $swapped $name]} {
@@ -181,7 +194,7 @@ dict for {name state} $start_cells {
 legalize_changed $block $unchanged
 global_route -end_incremental -guide_file $stage_dir/$design.guide \
   -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
-report_overflow $stage_dir/congestion.rpt $stage_dir/overflow.txt
+route_overflow $stage_dir/congestion.rpt $stage_dir/overflow.txt
 
 # Repair under the higher capacitance may add buffers and size the swapped cells. Every
 # other cell is kept as it is, so that the frozen cells keep their masters and places.
@@ -218,7 +231,7 @@ puts "frozen cells restored $restored"
 legalize_changed $block $unchanged
 global_route -end_incremental -guide_file $stage_dir/$design.guide \
   -congestion_report_file $stage_dir/congestion_repaired.rpt -allow_congestion
-report_overflow $stage_dir/congestion_repaired.rpt $stage_dir/overflow_repaired.txt
+route_overflow $stage_dir/congestion_repaired.rpt $stage_dir/overflow_repaired.txt
 estimate_parasitics -global_routing
 report_corner_slack $corners
 
