@@ -48,7 +48,8 @@ check marked planned has not been made yet.
      - ``reg_phase`` output, registered on ``clk``, budgeted 410 ps. The
        master runs on ``clk`` and acts only at ``clk_reg`` edges.
      - Top ``test=axil``, ``test=reset_phase``. Sign-off timing of the
-       ``reg_phase`` and ``axil_`` ports (planned).
+       ``reg_phase`` and ``axil_`` ports in the top's whole run ``signoff-2``
+       (slack and port-budget checks of both modes at SS, TT and FF).
    * - 3
      - One refresh column for all partitions
      - Two 4K60 streams use 97% of the capacity, so partitions code two
@@ -131,9 +132,11 @@ check marked planned has not been made yet.
        (run ``top-1``), and on the die of run ``top-2`` (spine 9.87 µm, at
        most 345 signals on 562 free tracks per cut), global route leaves
        one track over, and detailed routing leaves no fault in the spine.
-       The 31 faults that remain lie at three partition pins per column
-       (run ``top-2``), so the finding stays open on the pin edge, not on
-       the spine.
+       The 31 faults that remained at three partition pins per column
+       (run ``top-2``) went with the partition's M6 keep-out along its pin
+       edge (run ``pins-1``), and the top's whole run ``signoff-2`` passes
+       the routing check with no violation and the spine-demand check at
+       most 335 signals on 562 free tracks per cut.
    * - 10
      - Logic strip far denser than 56%
      - Ten macro columns with side channels leave a 30 µm strip, where the
@@ -149,7 +152,8 @@ check marked planned has not been made yet.
        route exceeds the router's 25% reserve by 320 tracks, every such
        edge with free tracks left, and detailed routing of the strip and
        the column ends with no violation, which sign-off's routing check
-       confirms (run ``signoff-2``).
+       confirms in the partition's whole run ``signoff-2`` (54.15% after
+       routing, DRC and routing clean).
    * - 11
      - Kit-update ECO raises utilization in a frozen outline
      - Each x1 sequential cell grows by one site. 6,400 to 10,000 flops add

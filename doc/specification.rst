@@ -1229,8 +1229,8 @@ that the platform or the design itself rules out:
 The scan swap keeps each flop's drive, so a ``DFFHQNx1`` becomes an
 ``SDFHx1``. The first release therefore holds x1 flops and SLVT inverted
 AND-OR cells wherever synthesis and repair chose them. The clock-gate and
-lockup-latch wrappers instantiate ``ICGx2`` and ``DLLx2`` by name, so
-those cells are the same in both releases.
+lockup-latch wrappers instantiate ``ICGx2`` and ``DLLx2`` by name, and
+repair has sized some of the lockup latches down to ``DLLx1``.
 
 The update lands after the first signed-off database. A build-time script
 writes what it changes under the build folder, and nothing of the kit is
@@ -1278,32 +1278,39 @@ therefore keeps the logic, ports, pins, macros and outline, and keeps
 placement except for the swapped cells.
 
 Each swap of an x1 flop to its x2 grows the cell by one site (0.054 µm),
-or 0.0146 µm² at the 0.27 µm row height. The first release's partition
-holds these cells of the banned classes (run ``release-1``):
+or 0.0146 µm² at the 0.27 µm row height. The first release holds these
+cells of the banned classes (run ``signoff-2``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 24 24
 
    * - Class
-     - Cells
-     - Growth (µm²)
+     - ``me_part``
+     - ``me_top``
    * - ``SDFHx1`` (RVT, LVT, SLVT)
-     - 13,581
-     - 198
-   * - SLVT ``AOI21``, ``AOI211``, ``OAI21``, ``OAI22``
-     - 57
+     - 13,705 (13,229, 408, 68)
+     - 3,386 (3,375, 5, 6)
+   * - ``DFFHQNx1`` (reset synchronizers)
      - 0
-   * - Other x1 flops, latches and clock gates
+     - 5
+   * - ``DLLx1`` (lockup latches sized down by repair)
+     - 0
+     - 40
+   * - SLVT ``AOI21``, ``AOI211``, ``AOI22``, ``OAI21``, ``OAI22``
+     - 65
+     - 36
+   * - ``ICGx1``, ``DHLx1``, other x1 flops
      - 0
      - 0
 
 A banned SLVT cell becomes the same cell in LVT, which has the same
-footprint. The partition's utilization outside the macros is 54.17% after
-routing (run ``release-1``), and the swaps add 198 / 18,303 = 1.08
-points, which gives 55.25% before the ECO's repair. That leaves
-136.5 µm² (0.75 point) under the 56% limit for the repair, against
-440 µm² of setup and hold repair cells in the first release. A timing
+footprint. The partition's utilization outside the macros is 54.15% after
+routing (run ``signoff-2``), and the swaps of 13,705 flops add 200 /
+18,303 = 1.09 points, which gives 55.24% before the ECO's repair. That
+leaves about 139 µm² (0.76 point) under the 56% limit for the repair,
+against 440 µm² of setup and hold repair cells in the first release (run
+``release-1``, design review finding 24). A timing
 estimate on the first release's routed netlist, with the swaps made in
 place and every layer's capacitance 10% higher, keeps setup at +41 ps at
 SS and hold at +11.6 ps at FF (design review, finding 24), so the repair

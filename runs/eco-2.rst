@@ -66,10 +66,9 @@ abstract into its database before it reroutes, or the partition's ECO
 must keep its wiring inside the edge band of its abstract as it was.
 Neither has been done.
 
-The clock skew of the top's ECO reads 226 ps at the port registers in the
-sign-off report against the first release's figure, and its hold at FF
-fell to +4.2 ps. Both follow the new partition views and the repair
-buffers, and were not examined further.
+The post-ECO top's hold at FF is +4.2 ps against +8.7 ps in the first
+release's whole run (``signoff-2``), after the repair's 1,124 added cells
+and with the partition's post-ECO views. It was not examined further.
 
 Not run on either ECO level: lock, design, bench, coverage, mutants,
 gatesim, size, rtl, crossings, power, IR, DRC, LVS, sdc, constrained,

@@ -54,3 +54,5 @@ release-1,4539892,me_part,sign-off,6,47.0,,9.6,,0,9852,57100,whole run FAIL only
 eco-1,d19c0dd,me_part,final,6,38.9,0,10.7,,0,,,trial ECO on the layout of 4539892: 13638 cells swapped, none of 43462 unreplaced cells moved, 55.27%; record eco-1.rst
 eco-2,2ee6781,me_part,final,6,21.6,0,10.3,0,0,10056,57125,ECO on the first release: 13770 cells swapped, none of 43342 unreplaced cells moved, 55.28%; sign-off subset passes; record eco-2.rst
 eco-2,2ee6781,me_top,final,6,0.0,0,11.0,0,0,3182,21937,ECO on the first release: 3467 cells swapped, none of 17346 unreplaced cells moved; sign-off routing fails at 14 partition edges; record eco-2.rst
+signoff-2,2ee6781,me_part,sign-off,6,34.2,,9.3,,0,9849,57112,whole run from a clean checkout: SIGNOFF PASS; drop 0.73%; utilization 54.15%; record signoff-2.rst
+signoff-2,2ee6781,me_top,sign-off,6,0.0,,8.7,,0,3044,20813,whole run from a clean checkout: SIGNOFF PASS; drop 1.51%; flat timing misses hold at FF by 2.8 ps; record signoff-2.rst

@@ -1,0 +1,600 @@
+============================
+Ruapehu-ME integration notes
+============================
+
+Ruapehu-ME is handed to the encoder as two hardened levels. ``me_top`` is
+the block that the encoder places. It holds eight instances of ``me_part``
+(``u_part0`` to ``u_part7``) in two rows of four on a horizontal spine, and
+the shared logic in a strip at the west end. Each level comes in two releases,
+and each release gives every level a GDS, a LEF abstract, Liberty at the
+SS, TT and FF corners, a netlist, a SPEF and constraints for each mode.
+
+The search, the behaviour at the ports and the timing budgets are given in
+the Ruapehu-ME specification and the Ruapehu-ME interface manual. These
+notes give what the integrator needs to place, connect, power and time the
+block. A figure that comes from a run names that run. Run records are kept
+in ``runs/``, with the run table in ``runs/runs.csv`` and the sign-off
+figures in ``runs/signoff.csv``.
+
+Releases
+========
+
+The first release is built and signed off on the ASAP7 kit as it stands.
+The post-ECO release takes the kit update (specification, Kit update) by an
+ECO on the frozen routed databases of the first release. The partition is
+taken first, and the top follows on the partition's post-ECO views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - First release
+     - Post-ECO release
+   * - Cells
+     - x1 flops, latches and clock gates and SLVT inverted AND-OR cells
+       wherever synthesis and repair chose them. The partition holds
+       13,581 ``SDFHx1`` and 57 SLVT ``AOI21``, ``AOI211``, ``OAI21`` and
+       ``OAI22`` cells (run ``release-1``).
+     - Each such cell is swapped for its x2 twin, one site wider, or for
+       the same cell in LVT. Repair may add buffers and resize swapped
+       cells, and removes no cell.
+   * - Clock gates and lockup latches
+     - ``ICGx2`` and ``DLLx2``, instantiated by name
+     - The same cells
+   * - Parasitics
+     - The kit's extraction rules
+     - M1 to M4 capacitance per unit length 10% higher, in the layer RC of
+       the layout and in the extraction rules
+   * - Placement
+     - As routed
+     - At least 90% of the unreplaced standard cells keep their places.
+       A swapped flop with no free site beside it moves.
+   * - Ports, pins and pin order, outline, macros, logic, clock tree
+     - As routed
+     - Kept, which the post-ECO sign-off configuration checks against the
+       first release
+   * - Partition utilization outside the macros
+     - 54.17% after routing (run ``release-1``)
+     - About 55.25% before the ECO's repair (estimate), against 56%
+   * - Build
+     - ``make layout-part``, ``make layout-top``
+     - ``make eco-part``, ``make eco-top``
+
+Because ports, pins, outline and logic are kept, the post-ECO views replace
+those of the first release in place. Only the swapped cells, the placement
+and routing around them, the parasitics and the timing differ.
+``make kit-update`` writes the update as applied under
+``build/kit_update``: the banned cells, the layout's barred cells, the
+layer RC and the extraction rules.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - View
+     - File (LEVEL is ``me_part`` or ``me_top``)
+     - Contents
+   * - GDS
+     - ``LEVEL.gds``
+     - The final layout with the kit's standard cells. The top's GDS holds
+       the partition's GDS of the same release.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - Outline, signal and supply pins, and obstructions
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing model at each corner, with the level's parasitics
+   * - Netlist
+     - ``LEVEL.v``
+     - The final netlist, scan chains included
+   * - SPEF
+     - ``LEVEL.spef``
+     - Parasitics of the final layout
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The level's constraints in the functional and the shift mode
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Release
+     - ``me_part``
+     - ``me_top``
+     - Targets
+   * - First
+     - ``build/me_part/views``
+     - ``build/me_top/views``
+     - ``views-part``, ``views-top``
+   * - Post-ECO
+     - ``build/eco/me_part/views``
+     - ``build/eco/me_top/views``
+     - ``eco-views-part``, ``eco-views-top``
+
+``make layout-part`` and ``make layout-top`` build the views with the
+layout. The corners are those of the ASAP7 libraries: SS (0.63 V, 100 C),
+TT (0.7 V) and FF (0.77 V, 0 C). Post-ECO views are extracted with the
+updated rules.
+
+GDS
+---
+
+Both levels are streamed from their final DEF. The kit has no layout for
+the fakeram macros, so each SRAM is an empty cell in both GDS files.
+
+Liberty
+-------
+
+Each corner's view is written in a session with that corner alone loaded,
+because with several corners loaded every view takes the slow corner's
+clock-to-output. The top's view of a corner is written with the partition's
+view of the same corner. The views are written from constraints without
+a driving cell on the inputs, because the clock port's driver would
+otherwise be counted into every arc (about 25 ps). The clock pin has ideal
+slew in the view, so the reader's clock slew and loads apply.
+
+Two properties of the views must be applied when they are read (run
+``views-1``):
+
+- The arcs are stored without on-chip variation. A late arc is the level's
+  late arrival divided by 1.05, and an early arc its early arrival divided
+  by 0.95. The reader's 5% derates put the variation back once.
+- The load axis of an output's table is the whole capacitance on its
+  driver, and the wire inside the level is given as the output pin's
+  capacitance. The reader adds it to the load outside. For ``fwd_ref_request``
+  the wire is 10.97 fF, and read at the outside 4 fF alone its arc looks
+  31 ps fast at SS.
+
+Read this way, every clock-to-output arc of the partition's views agreed
+with the partition's own timing within 0.5 ps at SS and FF (run
+``views-1``).
+
+Netlist and SPEF
+----------------
+
+The top's netlist instantiates ``me_part`` eight times, and the partition's
+netlist defines it. Timing across the hierarchy reads both netlists, links
+``me_top``, reads the top's SPEF and then the partition's SPEF once for
+each instance with ``-path u_partN``. ``make flat-timing`` does this on the
+netlists and parasitics of the sign-off runs, in both modes at SS and FF.
+ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+
+SDC
+---
+
+Each SDC is a copy of the level's constraints for one mode. Times are in
+ps and loads in fF. The files source the sign-off command's SDC helper for
+``at_mean_arrival``, which sets each port budget against the mean clock
+arrival at the level's registers, through a reference pin once the clock
+tree is built. A tool without that helper must give the budgets the same
+reference.
+
+Three Tcl variables change what the files set, and the flow sets them only
+for its steps. With none of them set, the functional SDC holds
+``scan_en`` and ``scan_in`` at 0, drives every input by
+``BUFx2_ASAP7_75t_R`` and counts the budgets from the clock itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Set to 1
+   * - ``clock_tree_built``
+     - The budgets take their reference pin from the built tree
+   * - ``views_without_driver``
+     - No driving cell on the inputs, as for the Liberty views
+   * - ``scan_enable_free``
+     - The scan enable and chain inputs are left free in the functional
+       mode, with a budget, so that the layout repairs shift-mode hold
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 23 23
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - Port on the west edge of ``me_top``, and the ``clk`` pin of each
+       partition
+     - 909 ps (1.1 GHz)
+     - 10 ns (100 MHz)
+   * - ``clk_reg``
+     - Generated inside ``me_top`` on the output of the divider's
+       ``ICGx2``, with ``-edges {1 2 5}``
+     - 1,818 ps, rising on every other rising edge of ``clk``
+     - Not defined, since the register domain shifts on every ``clk``
+       pulse
+
+``clk_reg`` is synchronous and in phase with ``clk``, and no clock
+crossing is asynchronous. Its phase leaves the block on ``reg_phase``,
+so the AXI4-Lite master runs on ``clk`` and acts only at the core edges
+that are register-clock edges (interface manual, Register clock phase).
+While both resets are asserted, ``clk_reg`` runs at the ``clk`` rate.
+
+Insertion
+---------
+
+The top's clock tree is built from a trunk. A feed runs from the ``clk``
+port along the spine to a root, from which one balanced tree reaches the eight
+partitions' clock pins and another the taps of the top's registers. A
+delay chain at the root of the register tree holds the top's registers
+back by the partitions' insertion delay, so that the registers of both
+levels see ``clk`` at about the same time (run ``top-1``).
+
+At SS the tree of the first release's top reaches the partitions' clock
+pins 418.3 ps after the ``clk`` port, and its register taps 622.5 to
+631.8 ps after it, before routing (run ``signoff-2``, the clock-tree
+stage's log). The partition puts its registers about 210 ps after its
+clock pin.
+
+The sign-off run measures the mean arrival at each level's registers
+(run ``signoff-2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Mean clock arrival at the registers
+     - SS
+     - TT
+     - FF
+   * - ``clk`` in ``me_top``, from its ``clk`` port
+     - 663 ps
+     - 517 ps
+     - 434 ps
+   * - ``clk_reg`` in ``me_top``, from its ``clk`` port
+     - 666 ps
+     - 518 ps
+     - 434 ps
+   * - ``clk`` in ``me_part``, from its ``clk`` pin
+     - 210 ps
+     - 157 ps
+     - 127 ps
+
+Port budgets count from this mean arrival, not from the clock port. An
+outside register clocked at the same time as the block's registers has
+the budget given below, and its skew to them adds to that budget or takes
+from it. The spread of the port registers around the mean is given under
+Sign-off status, against the 45.5 ps allowed.
+
+Ports and budgets
+=================
+
+The ports of both levels, with their widths, clocks and behaviour, are
+given in the interface manual (Ports of me_top, Ports of me_part,
+Handshakes and requests). The budgets and their reasons are given in the
+specification (Modes and timing, Partition port budgets).
+
+A budget is the delay outside the level in the functional mode, counted
+from the mean ``clk`` arrival at the level's registers, and for the
+AXI4-Lite port from that of ``clk_reg``. Minimum outside delays are zero.
+In the shift mode every port has 3 ns (30% of 10 ns), except the top's two
+asynchronous resets, which keep their bound, and ``scan_en``, which is
+held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 25 20 17 11
+
+   * - Interface
+     - Edge
+     - Budget outside
+     - Driver
+     - Load
+   * - ``me_top`` reference stream (``ref_``)
+     - South, within 40 µm of the west corner
+     - 320 ps in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_top`` current-CTU stream (``cur_``)
+     - South, within 40 µm of the west corner
+     - 320 ps in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_top`` rate-control link (``rc_``)
+     - West
+     - 450 ps in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_top`` results (``md_``)
+     - North, within 40 µm of the west corner
+     - 410 ps in and out
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_top`` register port (``axil_``)
+     - West
+     - 910 ps against ``clk_reg``
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_top`` register clock phase (``reg_phase``)
+     - West
+     - 410 ps out
+     -
+     - 4 fF
+   * - ``me_top`` resets (``rst_n``, ``axil_aresetn``)
+     - West
+     - Asynchronous, at most 909 ps, no hold check
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``me_top`` scan (``scan_``)
+     - West
+     - ``scan_en`` and ``scan_in`` held at 0, ``scan_out`` not timed
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_top`` clock (``clk``)
+     - West
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``me_part`` forward port (``fwd_``), result port (``res_``) and
+       ``rst_n``
+     - Spine-facing edge
+     - 364 ps in and out (40% of the period)
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``me_part`` scan (``scan_``)
+     - Spine-facing edge
+     - ``scan_en`` and ``scan_in`` held at 0, ``scan_out`` 364 ps
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+
+Apart from the clock, the resets and the scan ports, every input goes
+first into a flop and every output leaves from one. The exceptions are
+``md_ready`` and ``res_ready``, which have no pin register, and
+``axil_bresp`` and ``axil_rresp``, which are tied to 0. No combinational
+path runs from an input to an output. The AXI4-Lite port has no
+``axil_awprot`` or ``axil_arprot``.
+
+The top's stream and result pins sit on M5 and M7, and its west pins on
+M4 and M6. The partition's pins are on M5 along its spine-facing edge,
+24 nm wide and 84 nm deep, with the forward and result buses in bit order
+from the west end.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``axil_aresetn`` the register domain
+(specification, Resets). Both are active low and asynchronous at
+``me_top``. Each enters only two-flop synchronizers of plain flops, so a
+reset asserts two (at most three) cycles after its input falls and
+releases two (at most three) cycles after it rises. No flop in the block
+has an asynchronous reset pin. The partition's ``rst_n`` is synchronous and
+comes from the top, registered once per spine column, so a partition in
+column k enters and leaves reset k + 2 cycles after the top's core domain.
+What the outputs do during and after each reset is given in the interface
+manual (Resets at the ports).
+
+``clk`` must run throughout a reset. Minimum lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Reset
+     - ``clk`` cycles
+     - ``clk_reg`` cycles
+   * - ``rst_n`` alone
+     - 8
+     - 4
+   * - ``axil_aresetn`` alone
+     - 8
+     - 4
+   * - Both together (power-up)
+     - 8
+     - 8, since ``clk_reg`` then runs at the ``clk`` rate
+   * - ``rst_n`` at ``me_part``, synchronous
+     - 7, which the top delivers from 8 at its pin
+     - Not used
+
+Scan
+====
+
+All flops but the reset synchronizers are scan flops. The block has eight
+chains, shifted in the ``shift`` mode with ``scan_en`` at 1 and ``clk`` at
+100 MHz. ``scan_en`` also drives the test enable of every clock gate,
+the divider's included, so every register shifts on every ``clk`` pulse.
+
+Chain n enters at ``scan_in[n]`` and passes chain n of ``u_part0`` to
+``u_part7`` in turn, each behind a lockup latch. It leaves ``u_part7``
+through one more lockup latch, passes its share of the top's own flops
+and ends at ``scan_out[n]``. The partition order and the latches are part
+of the top's RTL (specification, Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of a top chain
+     - Cells
+   * - Partition chain, in each of the eight partitions
+     - 1,766 or 1,767 flops
+   * - Top's own flops
+     - 465 or 466 flops
+   * - Lockup latches (``DLLx2``)
+     - 9
+   * - Whole chain
+     - 14,593 to 14,602 flops
+
+The lengths are those of run ``scan-1``. A full load takes about 146 µs at
+100 MHz. The scan flops (``SDFH``) chain through QN, so a chain may invert
+its data. ``make scan-flush-top`` traces every chain of the final netlist,
+writes its length and whether it inverts to
+``build/netsim/me_top/chains.txt``, and flushes it in simulation.
+
+Floorplan and layers
+====================
+
+The die is 943.11 x 302.67 µm (run ``top-2``). The west strip is 40 µm
+wide, and the partitions, 218.65 x 146.34 µm each, stand in four spine
+columns at a pitch of 228.15 µm. Column k holds ``u_part<2k>`` in the upper
+row (R0) and ``u_part<2k+1>`` in the lower row, which is mirrored about the
+x axis (MX), so that every partition's pin edge faces the spine. The rows
+stand at y = 0.037 and 156.247 µm, which leaves a 9.87 µm spine, and the
+channels between columns are 9.50 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Level
+     - Signals
+     - Clock
+     - Supplies
+   * - ``me_part``
+     - M2 to M6, pins on M5
+     - M4 to M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - ``me_top``
+     - M2 to M7, and only M7 over the partitions
+     - M4 to M7
+     - M1 and M2 rails, M5 and M6 straps where its cells stand, M7 straps
+       over the partitions, M8 and M9 straps over the whole die, pins on
+       M9
+
+The specification allows the partition M1 to M6 and the top M1 to M7 for
+signals, with M8 and M9 for power. M1 carries only the cells' pins and
+the rails.
+
+Partition abstract
+------------------
+
+The abstract keeps the partition's real shapes within 1 µm of its
+boundary and closes M1 to M6 beyond. M7 and the layers above are free, and
+the top crosses the partitions on M7 and lays its M7, M8 and M9 grid over
+them. It has 285 signal pins and the two supply pins.
+
+The partition's database holds a routing obstruction on M6, 0.2 µm deep
+along the whole pin edge, so the partition's M6 starts at least that far inside
+(448 nm at the nearest, run ``pins-1``). The obstruction is left out of the
+abstract, because the abstract writer would close the pins under it. The
+top enters each pin by a straight M5 wire or by a via from an M6 track
+about 57 nm inside the edge, and the top's rows are placed for that
+depth. With this abstract the top routed with no router violation and no
+LVS short at the pins (run ``pins-1``). The top's abstract is written in
+the same way.
+
+Power
+=====
+
+Both levels have one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical.
+The partition's supply pins are its M6 straps, 27 of each supply, 0.288 µm
+wide, 5.4 µm apart for each supply and running its whole width. The top
+joins them to its M7 straps by 28-cut via arrays. The top's supply pins
+are its M9 straps, 1.6 µm wide, one of each rail every 5.432 µm.
+
+The top is fed at bumps on M9 (specification, Power grid and IR drop). It
+has 400 bump sites with 16 µm pads, 200 on each rail. The bumps of each
+rail stand every 38.02 µm in x and y, a sixth of the column pitch, so the
+lattice repeats with the partitions. Bump columns 19.01 µm apart alternate
+between VDD and VSS, and the rails are staggered by 19.01 µm in y. The
+top's floorplan stage writes the sites to ``build/me_top/floorplan/bumps.txt``,
+one line per bump with its rail, the x and y of the pad centre in µm and
+the number of its rail's straps under the pad. It writes the nine feed
+points of each bump, in the form of the sign-off configuration's power
+sources, to ``sources.toml`` beside it. The drop below was analysed with
+each bump as an ideal supply at those points, so it holds only for bumps
+at these sites.
+
+Static drop is limited to 3% per rail, shared as 1.0% inside a partition
+and 2.0% in the top grid, at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Figure
+     - Value
+     - Run
+   * - Partition power on the bench workload
+     - 127.4 mW, of which 94.9 mW is the SRAMs' stated power
+     - ``signoff-2``
+   * - Whole block
+     - 1.03 W, 1.47 A on each rail
+     - ``signoff-2``
+   * - Partition drop, VDD and VSS
+     - 0.73% and 0.71%
+     - ``signoff-2``
+   * - Top grid drop, VDD and VSS
+     - 1.51% and 1.09%
+     - ``signoff-2``
+
+Sign-off status
+===============
+
+The first release is signed off at both levels: one ``make signoff`` from a
+clean checkout of commit 2ee6781 gave SIGNOFF PASS at ``me_part`` and at
+``me_top`` (run ``signoff-2``). Flat timing of the whole hierarchy, one of
+the project's own checks, misses hold at FF on three input paths to the
+stream entry by up to 2.8 ps (see the README's open items), so release 1.0
+is not declared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``me_part``
+     - ``me_top``
+   * - Verdict
+     - PASS, 27 checks
+     - PASS, 28 checks
+   * - Setup, worst corner
+     - +34.2 ps (SS)
+     - 0.0 ps, with the lockup latches borrowing
+   * - Hold, worst corner
+     - +9.3 ps (FF)
+     - +8.7 ps (shift, FF)
+   * - Port register skew at SS
+     - 5.5 ps
+     - 10.8 ps, against 45.5 ps
+   * - Clock slew at TT
+     - 30.5 ps
+     - 26.8 ps, against 60 ps
+
+The post-ECO release is judged by separate sign-off configurations with the
+original limits, the updated extraction rules and a frozen table that
+compares it with the first release. Its first run (run ``eco-2``) removed
+every banned cell at both levels and kept every unreplaced cell in place.
+The post-ECO partition passed every sign-off check that ran, and the
+post-ECO top failed routing at 14 places along the partitions' edges,
+because its ECO still routed against the first release's abstract of the
+partition. Neither post-ECO level has had a whole sign-off run, so the
+post-ECO views are not yet for use.
+
+Estimates and what is not checked
+=================================
+
+These figures are estimates:
+
+- Timing through an SRAM rests on the fakeram's typical-only model,
+  derated by 10% early and late at SS and FF. This concerns the
+  partition's internal slack. The partition's port arcs begin or end at its pin
+  registers, so its views carry no SRAM path.
+- The SRAMs' power is the stated figure for each macro (6 mW for a
+  256x128, 4 mW for a 256x64, 2 mW for a 256x32), not a measurement, so
+  the partition's power and both levels' drop rest on it.
+- The top's timing, power and drop rest on the partition's abstract and
+  Liberty views. Sign-off times the top by those views as given, not flat.
+  Paths across the partition boundary are covered by flat timing of the
+  hierarchy.
+- Cycle counts and throughput are measured at six candidate columns and
+  scaled to eight (specification, Cycle budget).
+
+These were not checked:
+
+- The views' input setup and hold arcs, ``scan_out`` arcs and TT view
+  against the partition's timing, and any arc of the top's views.
+- The SRAMs' layout, which the GDS files do not contain. The kit has no
+  LVS deck, so sign-off LVS traces the GDS's metal and vias to the cells'
+  pins and extracts no device.
+- The post-ECO release beyond the checks named in run ``eco-2``.
