@@ -1157,6 +1157,10 @@ worst top cell                        11.8 mV   7.2 mV
 worst, as a share of 0.7 V            1.69%     1.08%
 ====================================  ========  ========
 
+The released layout of the top reads 1.51% on VDD and 1.09% on VSS in its
+whole sign-off run (run ``signoff-2``), and the partition 0.73% and
+0.71%, so the rails drop 2.24% and 1.79% in all against 3%.
+
 Scan
 ====
 
@@ -1169,8 +1173,8 @@ Top chain n enters at ``scan_in[n]`` and runs through chain n of
 ``u_part7`` through one more lockup latch, runs through its share of the
 top's own flops and ends at ``scan_out[n]``. The order of the partitions
 and the nine latches of each chain are part of the top's RTL
-(``me_scan_lockup``, one ``DLLx2`` a chain, since the kit update bans x1
-latches), so the partitions' scan inputs are the same in the RTL and in
+(``me_scan_lockup``, one ``DLLx2`` a chain, which repair may size down),
+so the partitions' scan inputs are the same in the RTL and in
 the layout. Placement stitches only the top's own flops, by location,
 between the last latch and ``scan_out[n]``, and ``scan_out`` is the only
 port that stitching rewires.
