@@ -565,11 +565,11 @@ The post-ECO release is judged by separate sign-off configurations with the
 original limits, the updated extraction rules and a frozen table that
 compares it with the first release. Its first run (run ``eco-2``) removed
 every banned cell at both levels and kept every unreplaced cell in place.
-The post-ECO partition passed every sign-off check that ran, and the
-post-ECO top failed routing at 14 places along the partitions' edges,
+The post-ECO partition passed its whole sign-off run (SIGNOFF PASS), and
+the post-ECO top failed routing at 14 places along the partitions' edges,
 because its ECO still routed against the first release's abstract of the
-partition. Neither post-ECO level has had a whole sign-off run, so the
-post-ECO views are not yet for use.
+partition. The post-ECO top has had no whole sign-off run, so the post-ECO
+views of the top are not yet for use.
 
 Estimates and what is not checked
 =================================

@@ -44,9 +44,23 @@ The higher M1 to M4 capacitance cost the partition 13.7 ps of setup at SS,
 and the swaps took most of the rest until repair gave back 20 ps. The
 top's setup reads 0.0 ps because its lockup latches borrow.
 
-Sign-off of the partition's ECO passed every check that ran: frozen,
-equiv, structure, placement, grid, routing, macros, electrical,
-parasitics, slack, corners and clocks. The top's ECO passed frozen,
+The post-ECO partition then had a whole sign-off run of its own
+configuration, with the original limits, the updated extraction rules and
+the frozen table, on fourteen cores with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        36 of 36 items passed, 382 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS me_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It passed every check that applies, lock, bench, coverage, mutants,
+gatesim, rtl, IR (0.74% and 0.71%) and DRC included, with setup +26.5 ps
+at SS, hold +10.2 ps at FF, clock skew 16.1 ps, clock slew 33.0 ps and
+power 128.2 mW. A first whole run without ``--record`` had failed only the
+record check, since ``runs/signoff.csv`` then held no row of the ECO
+level. The post-ECO partition is signed off. The top's ECO passed frozen,
 equiv, structure, placement, grid, macros, electrical, parasitics, slack,
 corners and clocks, and failed routing:
 
@@ -70,6 +84,7 @@ The post-ECO top's hold at FF is +4.2 ps against +8.7 ps in the first
 release's whole run (``signoff-2``), after the repair's 1,124 added cells
 and with the partition's post-ECO views. It was not examined further.
 
-Not run on either ECO level: lock, design, bench, coverage, mutants,
+Not run on the top's ECO: lock, design, bench, coverage, mutants,
 gatesim, size, rtl, crossings, power, IR, DRC, LVS, sdc, constrained,
-exceptions and the level check. Neither ECO level is signed off.
+exceptions and the level check on the top's ECO. The post-ECO top is not
+signed off.

@@ -56,3 +56,4 @@ eco-2,2ee6781,me_part,final,6,21.6,0,10.3,0,0,10056,57125,ECO on the first relea
 eco-2,2ee6781,me_top,final,6,0.0,0,11.0,0,0,3182,21937,ECO on the first release: 3467 cells swapped, none of 17346 unreplaced cells moved; sign-off routing fails at 14 partition edges; record eco-2.rst
 signoff-2,2ee6781,me_part,sign-off,6,34.2,,9.3,,0,9849,57112,whole run from a clean checkout: SIGNOFF PASS; drop 0.73%; utilization 54.15%; record signoff-2.rst
 signoff-2,2ee6781,me_top,sign-off,6,0.0,,8.7,,0,3044,20813,whole run from a clean checkout: SIGNOFF PASS; drop 1.51%; flat timing misses hold at FF by 2.8 ps; record signoff-2.rst
+eco-2,44526e9,me_part,sign-off,6,26.5,,10.2,,0,10056,57125,whole run of the post-ECO partition with --record: SIGNOFF PASS; drop 0.74%; utilization 55.28%; record eco-2.rst

@@ -14,6 +14,21 @@ me_part,setup_slack_ns,0.034235
 me_part,synth_cells,50810
 me_part,timed_endpoints,59584
 me_part,wire_length_um,503431
+me_part_eco,bench_candidate_columns,6
+me_part_eco,bench_ctu_cycles,42161
+me_part_eco,cell_area_um2,10055.8
+me_part_eco,core_area_um2,31996.7
+me_part_eco,ctu_cycles_at_8_columns,31620.8
+me_part_eco,die_area_um2,31996.7
+me_part_eco,excepted_endpoints,0
+me_part_eco,exceptions,2
+me_part_eco,hold_slack_ns,0.010217
+me_part_eco,period_ns,0.909
+me_part_eco,power_mw,128.163
+me_part_eco,setup_slack_ns,0.026459
+me_part_eco,synth_cells,50810
+me_part_eco,timed_endpoints,59584
+me_part_eco,wire_length_um,522970
 me_top,bench_candidate_columns,6
 me_top,bench_ctus_per_second,359873
 me_top,cell_area_um2,3043.88
