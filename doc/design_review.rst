@@ -163,8 +163,9 @@ check marked planned has not been made yet.
        are at most 56%. The first release holds x1 flops (54.17% in run
        ``release-1``), and the swaps take it to 55.25% (finding 24).
      - Utilization check, 54.49% in run ``place-1`` and 54.84% on the
-       redrawn outline in run ``place-2``. On the post-ECO release
-       (planned).
+       redrawn outline in run ``place-2``. 54.15% in the first release
+       (run ``signoff-2``) and 55.28% after the ECO, whose partition
+       signs off (run ``eco-2``).
    * - 12
      - Address-to-SAD latency counted short
      - The fakeram registers its own address, so the accumulated SAD lands
