@@ -37,10 +37,21 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# input hold guard band
+# The layout flow sets port_hold_guard (ps) while it repairs hold, so that the inputs keep
+# that much more hold margin than these budgets ask. The budgets count from the mean clock
+# arrival of the top's own registers, while flat timing of the whole hierarchy counts them
+# from the mean over all registers, which the partitions' registers put about 15 ps earlier
+# at FF. Sign-off and the views read this file without it, with a minimum delay of 0.
+set input_min 0
+if {[info exists ::port_hold_guard]} {
+    set input_min [expr {-$::port_hold_guard}]
+}
+
 # reference and current-CTU streams
 set inputs [get_ports {ref_valid ref_data[*] ref_part[*] cur_valid cur_data[*] cur_part[*]}]
 set_input_delay {*}$outside -max 320 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $input_min $inputs
 set outputs [get_ports {ref_ready ref_request[*] cur_ready cur_request[*]}]
 set_output_delay {*}$outside -max 320 $outputs
 set_output_delay {*}$outside -min 0 $outputs
@@ -48,14 +59,14 @@ set_output_delay {*}$outside -min 0 $outputs
 # rate-control link
 set inputs [get_ports {rc_valid rc_data[*]}]
 set_input_delay {*}$outside -max 450 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $input_min $inputs
 set outputs [get_ports {rc_ready rc_request[*]}]
 set_output_delay {*}$outside -max 450 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # results to mode decision
 set_input_delay {*}$outside -max 410 [get_ports md_ready]
-set_input_delay {*}$outside -min 0 [get_ports md_ready]
+set_input_delay {*}$outside -min $input_min [get_ports md_ready]
 set outputs [get_ports {md_valid md_data[*] md_last}]
 set_output_delay {*}$outside -max 410 $outputs
 set_output_delay {*}$outside -min 0 $outputs
@@ -69,7 +80,7 @@ set register_side [at_mean_arrival clk_reg]
 set inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready
                        axil_arvalid axil_araddr[*] axil_rready}]
 set_input_delay {*}$register_side -max 910 $inputs
-set_input_delay {*}$register_side -min 0 $inputs
+set_input_delay {*}$register_side -min $input_min $inputs
 set outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid
                         axil_rdata[*] axil_rresp[*]}]
 set_output_delay {*}$register_side -max 910 $outputs
@@ -91,7 +102,7 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 if {$scan_free} {
     set scan_inputs [get_ports {scan_en scan_in[*]}]
     set_input_delay {*}$outside -max $scan_budget $scan_inputs
-    set_input_delay {*}$outside -min 0 $scan_inputs
+    set_input_delay {*}$outside -min $input_min $scan_inputs
 } else {
     # scan_out carries the last flop of each chain and is read only in shift mode
     set_false_path -to $scan_outputs

@@ -232,6 +232,7 @@ detailed_placement
 # The port budgets count from the mean arrival at the registers, which only the built
 # tree gives, so the constraints are read again.
 set ::clock_tree_built 1
+set ::port_hold_guard $input_hold_guard
 read_constraints $sdc_file $stage_dir/constraints_tree.log
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

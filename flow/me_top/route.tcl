@@ -5,6 +5,8 @@ set stage_dir $build_dir/route
 file mkdir $stage_dir
 read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
+# repair keeps the inputs' guard band, see setup.tcl
+set ::port_hold_guard $input_hold_guard
 read_constraints $sdc_file $stage_dir/constraints.log
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -44,6 +46,9 @@ report_corner_slack $corners
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$setup_after_hold} {
+  repair_timing -setup
+}
 detailed_placement
 global_route -end_incremental -guide_file $stage_dir/$design.guide \
   -congestion_report_file $stage_dir/congestion_repaired.rpt -allow_congestion

@@ -68,6 +68,14 @@ set trunk_repeater_pitch 200.0
 set balance_tolerance 5.0
 set partition_clock_slew 30.0
 set hold_margin 10
+# Extra hold margin at the inputs while the tree and global-route stages repair: flat timing
+# of the whole hierarchy counts the port budgets from the mean arrival of all registers,
+# about 15 ps earlier at FF than the top's own mean (run signoff-2). The constraints read
+# it as port_hold_guard; see the input hold guard band there.
+set input_hold_guard [flow_setting INPUT_HOLD_GUARD 15]
+# Setup repair runs again after the hold repair of the global-route stage, whose buffers
+# can take the setup slack of a register that also ends a long input path (run hold-2).
+set setup_after_hold [flow_setting SETUP_AFTER_HOLD 1]
 set hold_buffer_percent 50
 
 # routing
