@@ -119,7 +119,17 @@ foreach name [read_lines $kit_dir/banned.txt] {
 }
 set_dont_use [read_lines $kit_dir/dont_use.txt]
 
-read_db $start_db
+# The top's database holds the abstract of the partition that it was routed against. Its
+# ECO must route against the partition's post-ECO abstract, which setup.tcl has read, so
+# the top is read from its DEF instead, into a database that holds that abstract.
+# A DEF holds no global connection rules: the floorplan's are set again.
+if {$level eq "me_top"} {
+  read_def [file rootname $start_db].def
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+} else {
+  read_db $start_db
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
@@ -149,6 +159,65 @@ foreach inst [$block getInsts] {
 set start_nets [dict create]
 foreach net [signal_nets $block] {
   dict set start_nets [$net getName] [net_pins $net]
+}
+
+# Wires of the top on the partitions' layers at or inside their edges were routed against
+# the first release's abstract, and the post-ECO abstract closes other places in its edge
+# band, so every net with such a wire is routed again.
+proc partition_edge_nets {block margin} {
+  set units [$block getDbUnitsPerMicron]
+  set pad [expr {round($margin * $units)}]
+  set boxes {}
+  set top_level 0
+  foreach inst [block_instances] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+      [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        set top_level [$layer getRoutingLevel]
+      }
+    }
+  }
+  if {[llength $boxes] == 0 || $top_level == 0} {
+    error "no partition with obstructions found in the top"
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set nets [dict create]
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    set near 0
+    while {!$near && [$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+set edge_nets [dict create]
+if {$level eq "me_top"} {
+  set edge_nets [partition_edge_nets $block 0.5]
+  puts "nets at the partitions' edges [dict size $edge_nets]"
 }
 
 # swap every banned cell
@@ -205,9 +274,20 @@ dict for {name flag} $unchanged {
   [$block findInst $name] setDoNotTouch 1
 }
 global_route -start_incremental
+# the top's inputs keep the flow's hold guard band while repair runs (see its setup.tcl)
+if {[info exists input_hold_guard]} {
+  set ::port_hold_guard $input_hold_guard
+  read_constraints $sdc_file $stage_dir/constraints_guard.log
+  set_propagated_clock [all_clocks]
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists input_hold_guard]} {
+  unset ::port_hold_guard
+  read_constraints $sdc_file $stage_dir/constraints_unguarded.log
+  set_propagated_clock [all_clocks]
+}
 dict for {name flag} $unchanged {
   [$block findInst $name] setDoNotTouch 0
 }
@@ -239,7 +319,8 @@ report_corner_slack $corners
 set rerouted 0
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]
+      && ![dict exists $edge_nets $name]} {
     continue
   }
   set wire [$net getWire]
@@ -331,6 +412,7 @@ puts $record "cells moved [llength $moved]"
 puts $record "cells added $new_cells"
 puts $record "unswapped cells changed $frozen_changed"
 puts $record "nets rerouted $rerouted"
+puts $record "nets rerouted at the partitions' edges [dict size $edge_nets]"
 puts $record [format "utilization before %.2f after %.2f" [expr {100.0 * $area_before / $free_area}] \
   [expr {100.0 * $area_after / $free_area}]]
 foreach {label figures} [list frozen $slack_before swapped $slack_swapped final $slack_after] {
