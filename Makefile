@@ -131,17 +131,28 @@ clean-synth:
 	rm -rf $(BUILD)/me_part/synth $(BUILD)/me_top/synth $(REAL_BUILD)/me_part/eq
 
 # sign-off
-# Every level is rebuilt to GDS and judged whole by the sign-off command, the partition
-# first, since the top's run needs the partition's to stand on the same GDS. The own
-# checks run after the command, and each one's failure is reported without stopping
-# the others.
+# Every level of both releases is rebuilt to GDS and judged whole by the sign-off command:
+# the first release's partition, then its top, then the post-ECO partition and the
+# post-ECO top, since each top's run needs its partition's to stand on the same GDS. With
+# make -j 2 the layouts and ECOs go on beside the runs, which follow one another. Each
+# release's own checks run once its top's run is over, and a failed check or run is
+# reported without stopping the others; the summary at the end fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STATUS := $(BUILD)/signoff_status
 RECORD ?=
 
-.PHONY: signoff signoff-part signoff-top layout-top-on-part flat-timing flat-timing-selftest ir-split ir-split-selftest
+.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco layout-top-on-part \
+	eco-level-part eco-level-top checks-release checks-eco flat-timing flat-timing-selftest ir-split \
+	ir-split-selftest
+
+# run $(2) and write its exit status to $(SIGNOFF_STATUS)/$(1)
+define keep_status
+@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
+( $(2) ); echo $$? > $(SIGNOFF_STATUS)/$(1)
+endef
 
 signoff-part: layout-part
-	signoff run signoff/me_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_part $(RECORD)
+	$(call keep_status,me_part,signoff run signoff/me_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_part $(RECORD))
 
 # With make -j 2 the top is laid out on the partition's views while the partition's run
 # goes on. The top's run follows that run, since its level check reads the partition's report.
@@ -149,22 +160,47 @@ layout-top-on-part: layout-part
 	$(MAKE) layout-top
 
 signoff-top: layout-top-on-part signoff-part
-	signoff run signoff/me_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_top $(RECORD)
+	$(call keep_status,me_top,signoff run signoff/me_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_top $(RECORD))
+
+# the ECO of each level on the first release's layout, with its views and own checks
+eco-level-part: layout-part
+	$(MAKE) eco-part eco-views-part
+	$(call keep_status,check_eco_part,$(MAKE) check-eco-part)
+
+eco-level-top: layout-top-on-part eco-level-part
+	$(MAKE) eco-top eco-views-top
+	$(call keep_status,check_eco_top,$(MAKE) check-eco-top)
+
+signoff-part-eco: eco-level-part
+	$(call keep_status,me_part_eco,signoff run signoff/me_part_eco.toml -j $(SIGNOFF_CORES) \
+		--out $(SIGNOFF_OUT)/me_part_eco $(RECORD))
+
+signoff-top-eco: eco-level-top signoff-part-eco
+	$(call keep_status,me_top_eco,signoff run signoff/me_top_eco.toml -j $(SIGNOFF_CORES) \
+		--out $(SIGNOFF_OUT)/me_top_eco $(RECORD))
+
+# one sign-off run at a time when all are asked for
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-part-eco: | signoff-top
+endif
 
 # flat timing of the whole hierarchy, from the netlists and parasitics that the sign-off
 # runs wrote, in each mode at the slow and fast corners
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
+FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/me_top
+FLAT_PART_RUN ?= $(SIGNOFF_OUT)/me_part
+FLAT_DIR ?= $(BUILD)/flat
 flat_env = FLAT_CORNER=$(2) FLAT_SDC=constraints/me_top.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/me_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/me_top/parasitics/$(2).spef \
-	FLAT_PART_NETLIST=$(SIGNOFF_OUT)/me_part/layout/final.v FLAT_PART_SPEF=$(SIGNOFF_OUT)/me_part/parasitics/$(2).spef \
-	FLAT_REPORT_DIR=$(BUILD)/flat/$(1)_$(2)
+	FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
+	FLAT_PART_NETLIST=$(FLAT_PART_RUN)/layout/final.v FLAT_PART_SPEF=$(FLAT_PART_RUN)/parasitics/$(2).spef \
+	FLAT_REPORT_DIR=$(FLAT_DIR)/$(1)_$(2)
 
 # run $(1) with the settings $(2); a run that prints no verdict has failed
 define run_flat
-{ mkdir -p $(BUILD)/flat; env $(2) $(PNR) -exit scripts/flat_timing.tcl >$(BUILD)/flat/$(1).log 2>&1 || status=1; \
-	grep -h '^PASS flat_timing:\|^FAIL flat_timing:\|^  ' $(BUILD)/flat/$(1).log || { tail -n 5 $(BUILD)/flat/$(1).log; status=1; }; \
-	grep -q '^PASS flat_timing:' $(BUILD)/flat/$(1).log || status=1; }
+{ mkdir -p $(FLAT_DIR); env $(2) $(PNR) -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$(1).log 2>&1 || status=1; \
+	grep -h '^PASS flat_timing:\|^FAIL flat_timing:\|^  ' $(FLAT_DIR)/$(1).log || { tail -n 5 $(FLAT_DIR)/$(1).log; status=1; }; \
+	grep -q '^PASS flat_timing:' $(FLAT_DIR)/$(1).log || status=1; }
 endef
 
 flat-timing:
@@ -174,13 +210,15 @@ flat-timing:
 # the same check fails on a period that no layout meets
 flat-timing-selftest:
 	@status=0; $(call run_flat,selftest,$(call flat_env,func,SS) \
-		FLAT_SDC='constraints/me_top.func.sdc tests/cases/checks/flat_timing.sdc' FLAT_REPORT_DIR=$(BUILD)/flat/selftest); \
-	if [ $$status -eq 1 ] && grep -q '^FAIL flat_timing:' $(BUILD)/flat/selftest.log; then echo "flat timing fails on its bad input"; \
+		FLAT_SDC='constraints/me_top.func.sdc tests/cases/checks/flat_timing.sdc' FLAT_REPORT_DIR=$(FLAT_DIR)/selftest); \
+	if [ $$status -eq 1 ] && grep -q '^FAIL flat_timing:' $(FLAT_DIR)/selftest.log; then echo "flat timing fails on its bad input"; \
 	else echo "flat timing passed or broke on its bad input"; exit 1; fi
 
 # each rail's drop at both levels, read from the runs, within the split of the 3%
+IR_PART_RUN ?= $(SIGNOFF_OUT)/me_part
+IR_TOP_RUN ?= $(SIGNOFF_OUT)/me_top
 ir-split:
-	python3 scripts/ir_split.py $(SIGNOFF_OUT)/me_part/report.json $(SIGNOFF_OUT)/me_top/report.json
+	python3 scripts/ir_split.py $(IR_PART_RUN)/report.json $(IR_TOP_RUN)/report.json
 
 # the same check fails on a partition over its share
 ir-split-selftest:
@@ -189,12 +227,33 @@ ir-split-selftest:
 	elif grep -q '^FAIL ir_split:' $(BUILD)/ir_split_selftest.log; then echo "ir split fails on its bad input"; \
 	else echo "ir split broke on its bad input"; cat $(BUILD)/ir_split_selftest.log; exit 1; fi
 
-signoff: signoff-part signoff-top
-	@status=0; \
+# the own checks of the first release, and the same on the post-ECO netlists and runs
+checks-release: signoff-top
+	$(call keep_status,checks_release,status=0; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) flat-timing-selftest || status=1; \
 	$(MAKE) check-final-part check-final-top check-selftest || status=1; \
 	$(MAKE) scan-flush-part scan-flush-top reset-x-top netsim-selftest || status=1; \
 	$(MAKE) ir-split ir-split-selftest || status=1; \
 	$(MAKE) count-banned eco-selftest || status=1; \
-	exit $$status
+	exit $$status)
+
+ECO_NETSIM = NETSIM=$(BUILD)/netsim_eco NETSIM_PART_NETLIST=$(ECO_PART)/final/me_part.v \
+	NETSIM_TOP_NETLIST=$(ECO_TOP)/final/me_top.v
+
+checks-eco: signoff-top-eco
+	$(call keep_status,checks_eco,status=0; \
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(SIGNOFF_OUT)/me_top_eco FLAT_PART_RUN=$(SIGNOFF_OUT)/me_part_eco \
+		FLAT_DIR=$(BUILD)/flat_eco || status=1; \
+	$(MAKE) scan-flush-part scan-flush-top reset-x-top $(ECO_NETSIM) || status=1; \
+	$(MAKE) ir-split IR_PART_RUN=$(SIGNOFF_OUT)/me_part_eco IR_TOP_RUN=$(SIGNOFF_OUT)/me_top_eco || status=1; \
+	exit $$status)
+
+SIGNOFF_STEPS := me_part me_top check_eco_part check_eco_top me_part_eco me_top_eco checks_release checks_eco
+
+signoff: signoff-part signoff-top eco-level-part eco-level-top signoff-part-eco signoff-top-eco \
+		checks-release checks-eco
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
+		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
+		else echo "PASS $$step"; fi; done; exit $$status
