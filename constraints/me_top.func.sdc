@@ -47,10 +47,16 @@ set input_min 0
 if {[info exists ::port_hold_guard]} {
     set input_min [expr {-$::port_hold_guard}]
 }
+# The ECO also sets port_setup_guard (ps), since at SS the same mean lies later flat than at
+# the top's own registers, and adds it to the inputs' maximum delays while it repairs.
+set input_extra 0
+if {[info exists ::port_setup_guard]} {
+    set input_extra $::port_setup_guard
+}
 
 # reference and current-CTU streams
 set inputs [get_ports {ref_valid ref_data[*] ref_part[*] cur_valid cur_data[*] cur_part[*]}]
-set_input_delay {*}$outside -max 320 $inputs
+set_input_delay {*}$outside -max [expr {320 + $input_extra}] $inputs
 set_input_delay {*}$outside -min $input_min $inputs
 set outputs [get_ports {ref_ready ref_request[*] cur_ready cur_request[*]}]
 set_output_delay {*}$outside -max 320 $outputs
@@ -58,14 +64,14 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # rate-control link
 set inputs [get_ports {rc_valid rc_data[*]}]
-set_input_delay {*}$outside -max 450 $inputs
+set_input_delay {*}$outside -max [expr {450 + $input_extra}] $inputs
 set_input_delay {*}$outside -min $input_min $inputs
 set outputs [get_ports {rc_ready rc_request[*]}]
 set_output_delay {*}$outside -max 450 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # results to mode decision
-set_input_delay {*}$outside -max 410 [get_ports md_ready]
+set_input_delay {*}$outside -max [expr {410 + $input_extra}] [get_ports md_ready]
 set_input_delay {*}$outside -min $input_min [get_ports md_ready]
 set outputs [get_ports {md_valid md_data[*] md_last}]
 set_output_delay {*}$outside -max 410 $outputs
@@ -79,7 +85,7 @@ set_output_delay {*}$outside -min 0 [get_ports reg_phase]
 set register_side [at_mean_arrival clk_reg]
 set inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready
                        axil_arvalid axil_araddr[*] axil_rready}]
-set_input_delay {*}$register_side -max 910 $inputs
+set_input_delay {*}$register_side -max [expr {910 + $input_extra}] $inputs
 set_input_delay {*}$register_side -min $input_min $inputs
 set outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid
                         axil_rdata[*] axil_rresp[*]}]

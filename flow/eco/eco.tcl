@@ -277,14 +277,22 @@ global_route -start_incremental
 # the top's inputs keep the flow's hold guard band while repair runs (see its setup.tcl)
 if {[info exists input_hold_guard]} {
   set ::port_hold_guard $input_hold_guard
+  if {[info exists eco_input_setup_guard]} {
+    set ::port_setup_guard $eco_input_setup_guard
+  }
   read_constraints $sdc_file $stage_dir/constraints_guard.log
   set_propagated_clock [all_clocks]
 }
 repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# as in the top's global-route stage, setup repair runs again after hold (see its setup.tcl)
+if {[info exists setup_after_hold] && $setup_after_hold} {
+  repair_timing -setup
+}
 if {[info exists input_hold_guard]} {
   unset ::port_hold_guard
+  unset -nocomplain ::port_setup_guard
   read_constraints $sdc_file $stage_dir/constraints_unguarded.log
   set_propagated_clock [all_clocks]
 }

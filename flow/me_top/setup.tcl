@@ -76,6 +76,10 @@ set input_hold_guard [flow_setting INPUT_HOLD_GUARD 15]
 # Setup repair runs again after the hold repair of the global-route stage, whose buffers
 # can take the setup slack of a register that also ends a long input path (run hold-2).
 set setup_after_hold [flow_setting SETUP_AFTER_HOLD 1]
+# The ECO's repair adds this to the inputs' maximum delays: flat timing counts the budgets
+# from a mean arrival about 70 ps later at SS than the top's own (runs hold-2 and eco-3),
+# and the ECO's slower wires and hold buffers took the inputs' flat setup margin at SS.
+set eco_input_setup_guard [flow_setting ECO_INPUT_SETUP_GUARD 75]
 set hold_buffer_percent 50
 
 # routing
