@@ -160,7 +160,8 @@ The top's netlist instantiates ``me_part`` eight times, and the partition's
 netlist defines it. Timing across the hierarchy reads both netlists, links
 ``me_top``, reads the top's SPEF and then the partition's SPEF once for
 each instance with ``-path u_partN``. ``make flat-timing`` does this on the
-netlists and parasitics of the sign-off runs, in both modes at SS and FF.
+netlists and parasitics of the sign-off runs, in both modes at SS and FF,
+and ``make signoff`` runs it on both releases.
 ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 
 SDC
@@ -173,23 +174,34 @@ arrival at the level's registers, through a reference pin once the clock
 tree is built. A tool without that helper must give the budgets the same
 reference.
 
-Three Tcl variables change what the files set, and the flow sets them only
+Five Tcl variables change what the files set, and the flow sets them only
 for its steps. With none of them set, the functional SDC holds
 ``scan_en`` and ``scan_in`` at 0, drives every input by
-``BUFx2_ASAP7_75t_R`` and counts the budgets from the clock itself.
+``BUFx2_ASAP7_75t_R``, gives every input a minimum delay of 0 and its
+budget as the maximum, and counts the budgets from the clock itself.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Variable
-     - Set to 1
+     - Set
+   * - ``port_hold_guard``
+     - To a time in ps, which the top's inputs take as a negative minimum
+       delay while the top's flow and ECO repair hold (15 ps): flat timing
+       of the hierarchy counts the budgets from the mean arrival of all
+       registers, which lies earlier at FF than that of the top's own
+       registers (run ``hold-2``)
+   * - ``port_setup_guard``
+     - To a time in ps, which the top's ECO adds to every input's maximum
+       delay while it repairs (75 ps), since that mean lies about 70 ps
+       later at SS (run ``eco-3``)
    * - ``clock_tree_built``
-     - The budgets take their reference pin from the built tree
+     - To 1: the budgets take their reference pin from the built tree
    * - ``views_without_driver``
-     - No driving cell on the inputs, as for the Liberty views
+     - To 1: no driving cell on the inputs, as for the Liberty views
    * - ``scan_enable_free``
-     - The scan enable and chain inputs are left free in the functional
+     - To 1: the scan enable and chain inputs are left free in the functional
        mode, with a budget, so that the layout repairs shift-mode hold
 
 Clocks
