@@ -1008,7 +1008,13 @@ partition of the column. The same holds in the other direction, from the
 partition's ``res_`` and request flops to the chain slice and the request
 register of the column, and for the column's copy of the core reset. Skew
 between a partition's clock tree and the top's is not part of the budget
-and is checked by flat timing of the whole hierarchy (planned).
+and is checked by flat timing of the whole hierarchy, in both modes at SS
+and FF, for both releases. Flat timing counts the top's port budgets from
+the mean clock arrival over all registers, partitions' included, which
+lies about 15 ps earlier at FF and about 70 ps later at SS than that of the
+top's own registers. The top's repair therefore keeps a hold guard band of
+15 ps at its inputs, and the top's ECO a setup guard band of 75 ps, while
+sign-off keeps the budgets as stated.
 
 Power grid and IR drop
 ======================
@@ -1394,6 +1400,8 @@ simulator. Their workload figures are given under Cycle budget.
 The project's own layout checks cover utilization, channel widths, pin
 sides, macro orientation, routing layers, Vt mix, scan chains and the
 spine routing demand, and run on every placed database. The scan shift
-flush, the four-state reset check of the netlists, flat timing of the
-whole hierarchy and the ECO location rule are planned. The runs that cover
-each review finding are listed in the design review record.
+flush, the four-state reset check of the netlists and flat timing of the
+whole hierarchy run on the final netlists of both releases, and the ECO's
+own checks (no banned cell, the location rule, utilization) on the
+post-ECO databases. The runs that cover each review finding are listed in
+the design review record.
