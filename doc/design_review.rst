@@ -49,7 +49,8 @@ check marked planned has not been made yet.
        master runs on ``clk`` and acts only at ``clk_reg`` edges.
      - Top ``test=axil``, ``test=reset_phase``. Sign-off timing of the
        ``reg_phase`` and ``axil_`` ports in the top's whole run ``signoff-2``
-       (slack and port-budget checks of both modes at SS, TT and FF).
+       (slack and port-budget checks of both modes at SS, TT and FF),
+       and again in run ``signoff-3``, both releases.
    * - 3
      - One refresh column for all partitions
      - Two 4K60 streams use 97% of the capacity, so partitions code two
@@ -87,8 +88,11 @@ check marked planned has not been made yet.
      - Serious
      - Synchronizers of plain flops and no flop with a reset pin anywhere.
        Assertion is synchronized too (finding 15).
-     - Post-ECO banned-cell count on both levels (planned). Top
-       ``test=reset_core``, ``test=reset_both``.
+     - Post-ECO banned-cell count on both levels: no banned cell in the
+       netlist or the DEF of either post-ECO level, and the top's five x1
+       reset-synchronizer flops swapped to x2 (runs ``eco-2``, ``eco-3``
+       and the whole run ``signoff-3``). Top ``test=reset_core``,
+       ``test=reset_both``.
    * - 7
      - Register clock while both resets are asserted
      - With the gate held closed, the register flops, which all have
@@ -111,7 +115,11 @@ check marked planned has not been made yet.
      - Minor
      - Select the banned SLVT cells by Liberty function (inverted AND-OR
        or OR-AND of three or more inputs).
-     - Post-ECO banned-cell count, selected by function (planned)
+     - The banned list is selected by Liberty function (69 cells, among
+       them ``A2O1A1O1Ixp25_ASAP7_75t_SL`` and ``MAJIxp5_ASAP7_75t_SL``),
+       its reader fails on a malformed Liberty, and the post-ECO
+       banned-cell count is 0 at both levels (runs ``eco-2`` and
+       ``signoff-3``).
    * - 9
      - Spine wider than a channel, and its routing
      - 4 x 197 + 30 = 818 µm wide and 270 µm high leaves a 42 µm spine,
@@ -136,7 +144,8 @@ check marked planned has not been made yet.
        (run ``top-2``) went with the partition's M6 keep-out along its pin
        edge (run ``pins-1``), and the top's whole run ``signoff-2`` passes
        the routing check with no violation and the spine-demand check at
-       most 335 signals on 562 free tracks per cut.
+       most 335 signals on 562 free tracks per cut, as does the top of
+       both releases in run ``signoff-3``.
    * - 10
      - Logic strip far denser than 56%
      - Ten macro columns with side channels leave a 30 µm strip, where the
@@ -152,8 +161,8 @@ check marked planned has not been made yet.
        route exceeds the router's 25% reserve by 320 tracks, every such
        edge with free tracks left, and detailed routing of the strip and
        the column ends with no violation, which sign-off's routing check
-       confirms in the partition's whole run ``signoff-2`` (54.15% after
-       routing, DRC and routing clean).
+       confirms in the partition's whole runs ``signoff-2`` and
+       ``signoff-3`` (54.15% after routing, DRC and routing clean).
    * - 11
      - Kit-update ECO raises utilization in a frozen outline
      - Each x1 sequential cell grows by one site. 6,400 to 10,000 flops add
@@ -165,7 +174,9 @@ check marked planned has not been made yet.
      - Utilization check, 54.49% in run ``place-1`` and 54.84% on the
        redrawn outline in run ``place-2``. 54.15% in the first release
        (run ``signoff-2``) and 55.28% after the ECO, whose partition
-       signs off (run ``eco-2``).
+       signs off (run ``eco-2``). The same figures, and SIGNOFF PASS of the
+       post-ECO partition, in the whole run ``signoff-3`` of both
+       releases.
    * - 12
      - Address-to-SAD latency counted short
      - The fakeram registers its own address, so the accumulated SAD lands

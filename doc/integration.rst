@@ -34,14 +34,17 @@ taken first, and the top follows on the partition's post-ECO views.
    * - Cells
      - x1 flops, latches and clock gates and SLVT inverted AND-OR cells
        wherever synthesis and repair chose them. The partition holds
-       13,581 ``SDFHx1`` and 57 SLVT ``AOI21``, ``AOI211``, ``OAI21`` and
-       ``OAI22`` cells (run ``release-1``).
+       13,705 x1 scan flops and 65 SLVT cells of the banned class, the top
+       3,212 x1 scan flops, 5 x1 flops, 41 x1 latches and 19 SLVT cells
+       (run ``signoff-3``).
      - Each such cell is swapped for its x2 twin, one site wider, or for
        the same cell in LVT. Repair may add buffers and resize swapped
        cells, and removes no cell.
    * - Clock gates and lockup latches
-     - ``ICGx2`` and ``DLLx2``, instantiated by name
-     - The same cells
+     - ``ICGx2`` and ``DLLx2``, instantiated by name, which repair may size:
+       the top's final layout holds 41 ``DLLx1`` among its 72 lockup
+       latches (run ``signoff-3``)
+     - The same cells, each ``DLLx1`` swapped to ``DLLx2``
    * - Parasitics
      - The kit's extraction rules
      - M1 to M4 capacitance per unit length 10% higher, in the layer RC of
@@ -55,11 +58,14 @@ taken first, and the top follows on the partition's post-ECO views.
      - Kept, which the post-ECO sign-off configuration checks against the
        first release
    * - Partition utilization outside the macros
-     - 54.17% after routing (run ``release-1``)
-     - About 55.25% before the ECO's repair (estimate), against 56%
+     - 54.15% after routing (run ``signoff-3``)
+     - 55.28% after the ECO (run ``signoff-3``), against 56%
    * - Build
      - ``make layout-part``, ``make layout-top``
-     - ``make eco-part``, ``make eco-top``
+     - ``make eco-part``, ``make eco-top``. The top's ECO reads the first
+       release's top from its DEF with the partition's post-ECO abstract,
+       and routes again every net that has a wire on the partition's
+       layers within 0.5 µm of a partition (run ``eco-3``)
 
 Because ports, pins, outline and logic are kept, the post-ECO views replace
 those of the first release in place. Only the swapped cells, the placement
@@ -543,45 +549,53 @@ and 2.0% in the top grid, at the typical corner.
 Sign-off status
 ===============
 
-The first release is signed off at both levels: one ``make signoff`` from a
-clean checkout of commit 2ee6781 gave SIGNOFF PASS at ``me_part`` and at
-``me_top`` (run ``signoff-2``). Flat timing of the whole hierarchy, one of
-the project's own checks, misses hold at FF on three input paths to the
-stream entry by up to 2.8 ps (see the README's open items), so release 1.0
-is not declared.
+One ``make signoff`` from a clean checkout of commit 455037b (run
+``signoff-3``) rebuilt both releases and ran the sign-off command whole on
+all four configurations. Every configuration gave SIGNOFF
+PASS, and every project check passed on both releases, flat timing of the
+whole hierarchy included; the README declares release 1.0 at that
+commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 24 19 19 19 19
 
    * - Figure
      - ``me_part``
      - ``me_top``
+     - post-ECO ``me_part``
+     - post-ECO ``me_top``
    * - Verdict
-     - PASS, 27 checks
      - PASS, 28 checks
+     - PASS, 29 checks
+     - PASS, 29 checks
+     - PASS, 30 checks
    * - Setup, worst corner
      - +34.2 ps (SS)
      - 0.0 ps, with the lockup latches borrowing
+     - +26.5 ps (SS)
+     - 0.0 ps, lockup latches borrowing
    * - Hold, worst corner
      - +9.3 ps (FF)
-     - +8.7 ps (shift, FF)
+     - +11.2 ps (FF)
+     - +10.2 ps (FF)
+     - +11.2 ps (FF)
    * - Port register skew at SS
      - 5.5 ps
-     - 10.8 ps, against 45.5 ps
+     - 13.0 ps, against 45.5 ps
+     - 6.7 ps
+     - 15.6 ps, against 45.5 ps
    * - Clock slew at TT
      - 30.5 ps
      - 26.8 ps, against 60 ps
+     - 33.0 ps
+     - 40.7 ps, against 60 ps
 
-The post-ECO release is judged by separate sign-off configurations with the
-original limits, the updated extraction rules and a frozen table that
-compares it with the first release. Its first run (run ``eco-2``) removed
-every banned cell at both levels and kept every unreplaced cell in place.
-The post-ECO partition passed its whole sign-off run (SIGNOFF PASS), and
-the post-ECO top failed routing at 14 places along the partitions' edges,
-because its ECO still routed against the first release's abstract of the
-partition. The post-ECO top has had no whole sign-off run, so the post-ECO
-views of the top are not yet for use.
+The post-ECO configurations keep the original limits, read the updated
+extraction rules and compare each level with the first release in a
+frozen table (ports, logic, clock tree, placement, pins, pin order and
+outline), which excuses only the swapped cells that legalization moved and
+the swapped clock gates.
 
 Estimates and what is not checked
 =================================
@@ -609,4 +623,4 @@ These were not checked:
 - The SRAMs' layout, which the GDS files do not contain. The kit has no
   LVS deck, so sign-off LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device.
-- The post-ECO release beyond the checks named in run ``eco-2``.
+- The post-ECO views' arcs against the post-ECO layouts.

@@ -60,3 +60,7 @@ eco-2,44526e9,me_part,sign-off,6,26.5,,10.2,,0,10056,57125,whole run of the post
 hold-2,56b293e,me_top,final,6,0.0,0,11.2,0,0,,,variant c of six: input hold guard 15 ps in repair and setup repair again after hold; sign-off slack hold +11.2 ps; flat timing passes (FF hold +9.3 ps; SS inputs +17.0 ps); record hold-2.rst
 eco-3,56b293e,me_top,final,6,0.0,0,11.2,0,0,,,top ECO on the post-ECO abstract: routing and frozen pass; flat timing of the post-ECO hierarchy fails at SS (inputs -7.8 ps); record eco-3.rst
 eco-3,455037b,me_top,final,6,0.0,0,11.2,0,0,,,with setup repair after hold and a 75 ps input setup guard in the ECO's repair: flat timing passes (SS inputs +22.7 ps; FF hold +10.2 ps); record eco-3.rst
+signoff-3,455037b,me_part,sign-off,6,34.2,,9.3,,0,9849,57112,whole run of both releases from a clean checkout: SIGNOFF PASS; drop 0.73%; utilization 54.15%; record signoff-3.rst
+signoff-3,455037b,me_top,sign-off,6,0.0,,11.2,,0,3135,21975,whole run of both releases: SIGNOFF PASS; drop 1.59%; flat timing passes; record signoff-3.rst
+signoff-3,455037b,me_part_eco,sign-off,6,26.5,,10.2,,0,10056,57125,post-ECO partition: SIGNOFF PASS; drop 0.74%; utilization 55.28%; record signoff-3.rst
+signoff-3,455037b,me_top_eco,sign-off,6,0.0,,11.2,,0,3205,22230,post-ECO top: SIGNOFF PASS; drop 1.57%; record signoff-3.rst

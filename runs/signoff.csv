@@ -31,17 +31,33 @@ me_part_eco,timed_endpoints,59584
 me_part_eco,wire_length_um,522970
 me_top,bench_candidate_columns,6
 me_top,bench_ctus_per_second,359873
-me_top,cell_area_um2,3043.88
+me_top,cell_area_um2,3134.67
 me_top,core_area_um2,285451
 me_top,ctus_per_second_at_8_columns,479831
 me_top,die_area_um2,285451
 me_top,excepted_endpoints,20
 me_top,exceptions,7
-me_top,hold_slack_ns,0.008695
+me_top,hold_slack_ns,0.011207
 me_top,max_delays_ns,0.909
 me_top,period_ns,0.909
-me_top,power_mw,1030.75
+me_top,power_mw,1030.83
 me_top,setup_slack_ns,0
 me_top,synth_cells,13082
 me_top,timed_endpoints,17704
-me_top,wire_length_um,371284
+me_top,wire_length_um,368061
+me_top_eco,bench_candidate_columns,6
+me_top_eco,bench_ctus_per_second,359873
+me_top_eco,cell_area_um2,3205.34
+me_top_eco,core_area_um2,285451
+me_top_eco,ctus_per_second_at_8_columns,479831
+me_top_eco,die_area_um2,285451
+me_top_eco,excepted_endpoints,20
+me_top_eco,exceptions,7
+me_top_eco,hold_slack_ns,0.011228
+me_top_eco,max_delays_ns,0.909
+me_top_eco,period_ns,0.909
+me_top_eco,power_mw,1037.27
+me_top_eco,setup_slack_ns,0
+me_top_eco,synth_cells,13082
+me_top_eco,timed_endpoints,17704
+me_top_eco,wire_length_um,383745
