@@ -61,7 +61,9 @@ me_top_RUNS := workload held_partition backpressure axil reset_core reset_regist
 include tools/tools.mk
 -include flow/layout.mk
 include flow/eco.mk
+include flow/release.mk
 include flow/netsim.mk
+include tools/study.mk
 
 .PHONY: all synth synth-part synth-top eq-part eq-part-placed early-part early-top \
 	bench ci-synth ci test clean-synth model-test function-part function-top ci-layout sim-part sim-top
@@ -131,9 +133,10 @@ clean-synth:
 	rm -rf $(BUILD)/me_part/synth $(BUILD)/me_top/synth $(REAL_BUILD)/me_part/eq
 
 # sign-off
-# Every level of both releases is rebuilt to GDS and judged whole by the sign-off command:
-# the first release's partition, then its top, then the post-ECO partition and the
-# post-ECO top, since each top's run needs its partition's to stand on the same GDS. With
+# Every level of the three releases is rebuilt to GDS and judged whole by the sign-off
+# command: the first release's partition, then its top, then the post-ECO partition and
+# top, then release 1.1's partition and top, since each top's run needs its partition's to
+# stand on the same GDS. With
 # make -j 2 the layouts and ECOs go on beside the runs, which follow one another. Each
 # release's own checks run once its top's run is over, and a failed check or run is
 # reported without stopping the others; the summary at the end fails if any did.
@@ -182,6 +185,7 @@ signoff-top-eco: eco-level-top signoff-part-eco
 # one sign-off run at a time when all are asked for
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-part-eco: | signoff-top
+release11-signoff-part: | signoff-top-eco
 endif
 
 # flat timing of the whole hierarchy, from the netlists and parasitics that the sign-off
@@ -249,10 +253,11 @@ checks-eco: signoff-top-eco
 	$(MAKE) ir-split IR_PART_RUN=$(SIGNOFF_OUT)/me_part_eco IR_TOP_RUN=$(SIGNOFF_OUT)/me_top_eco || status=1; \
 	exit $$status)
 
-SIGNOFF_STEPS := me_part me_top check_eco_part check_eco_top me_part_eco me_top_eco checks_release checks_eco
+SIGNOFF_STEPS := me_part me_top check_eco_part check_eco_top me_part_eco me_top_eco checks_release checks_eco \
+	me_part_release11 me_top_release11 checks_release11
 
 signoff: signoff-part signoff-top eco-level-part eco-level-top signoff-part-eco signoff-top-eco \
-		checks-release checks-eco
+		checks-release checks-eco release11-signoff-part release11-signoff-top release11-checks
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
 		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \

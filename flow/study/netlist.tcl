@@ -1,0 +1,2 @@
+read_db $::env(STUDY_DB)
+write_verilog $::env(STUDY_NETLIST)
