@@ -6,27 +6,26 @@ RELEASE11_BUILD ?= $(REAL_BUILD)/release11
 RELEASE11_SOURCE ?= $(RELEASE11_BUILD)-source
 RELEASE11_TREE := Makefile rtl constraints flow tools scripts tb tests
 
-# overlay paths left as the first release has them, for the study's variants
+# overlay paths left as the first release has them, and further overlays, for the study's
+# variants
 RELEASE11_LEAVE_OUT ?=
+RELEASE11_ALSO ?=
 
 .PHONY: release11-source kit-platform
 
 release11-source:
-	@rm -rf $(RELEASE11_BUILD)-stage && mkdir -p $(RELEASE11_BUILD)-stage $(RELEASE11_BUILD)
-	@cp -r $(RELEASE11_TREE) $(RELEASE11_BUILD)-stage/
-	@rm -rf $(RELEASE11_BUILD)-stage/tools/release-1.1
-	@cp -r release-1.1/. $(RELEASE11_BUILD)-stage/
-	@cp -r tools/release-1.1/. $(RELEASE11_BUILD)-stage/tools/
-	@for path in $(RELEASE11_LEAVE_OUT); do rm -rf $(RELEASE11_BUILD)-stage/$$path; \
-		cp -r $$path $(RELEASE11_BUILD)-stage/$$path || exit 1; done
-	@rm -rf $(RELEASE11_BUILD)-stage/tools/release-1.1
-	@mkdir -p $(RELEASE11_SOURCE)
-	@rsync -r --checksum --delete --exclude /build $(RELEASE11_BUILD)-stage/ $(RELEASE11_SOURCE)/
+	@stage=$$(mktemp -d $(RELEASE11_BUILD)-stage.XXXXXX) && mkdir -p $(RELEASE11_BUILD) && \
+	cp -r $(RELEASE11_TREE) $$stage/ && rm -rf $$stage/tools/release-1.1 && \
+	cp -r release-1.1/. $$stage/ && cp -r tools/release-1.1/. $$stage/tools/ && \
+	for path in $(RELEASE11_LEAVE_OUT); do rm -rf $$stage/$$path && cp -r $$path $$stage/$$path || exit 1; done && \
+	rm -rf $$stage/tools/release-1.1 && \
+	for overlay in $(RELEASE11_ALSO); do cp -r $$overlay/. $$stage/ || exit 1; done && \
+	mkdir -p $(RELEASE11_SOURCE) && \
+	rsync -r --checksum --delete --exclude /build $$stage/ $(RELEASE11_SOURCE)/ && rm -rf $$stage
 	@ln -sfn $(RELEASE11_BUILD) $(RELEASE11_SOURCE)/build
 	@sed 's|build/release11-source/|build/$(patsubst $(REAL_BUILD)/%,%,$(RELEASE11_SOURCE))/|' \
 		designs/me_part_release11.json >$(RELEASE11_BUILD)/me_part_design.json
-	@rm -rf $(RELEASE11_BUILD)-stage
-	@echo "release 1.1 sources in $(RELEASE11_SOURCE)$(if $(RELEASE11_LEAVE_OUT), with $(RELEASE11_LEAVE_OUT) as in release 1.0)"
+	@echo "release 1.1 sources in $(RELEASE11_SOURCE)$(if $(RELEASE11_LEAVE_OUT), with $(RELEASE11_LEAVE_OUT) as in release 1.0)$(if $(RELEASE11_ALSO), and $(RELEASE11_ALSO) over them)"
 
 # The updated kit as a platform folder: links to the installed kit's files, with its layer RC
 # and extraction rules in place of the kit's.

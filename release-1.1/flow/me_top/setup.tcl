@@ -88,6 +88,11 @@ set setup_after_hold [flow_setting SETUP_AFTER_HOLD 1]
 set eco_input_setup_guard [flow_setting ECO_INPUT_SETUP_GUARD 75]
 set hold_buffer_percent 50
 
+# Hold repair pads only the ends that miss the margin, unless HOLD_PADDING is 1. Padding
+# ends that already met the margin cost setup on the register paths of release 1.0.
+set hold_padding [flow_setting HOLD_PADDING 0]
+set hold_padding_args [expr {$hold_padding ? {} : [tool_args repair_timing_missed_only]}]
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
