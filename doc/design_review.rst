@@ -10,7 +10,9 @@ reading of the plan, and finding 19 by the first synthesis. The plan was
 fixed for findings 1 to 19, and no requirement was eased. Findings 20 to
 25 come from a review of the plan change that builds the first release on
 the kit as it stands, by a reader given only the requirements and the
-changed sections, and the plan was fixed for each of them.
+changed sections, and the plan was fixed for each of them. Findings 26 to
+30 come from a review of the plan for release 1.1, and findings 31 and 32
+from a review of the changed specification sections of release 1.1.
 
 Bench runs are named by their test argument (``test=...``) on the
 partition bench or the top bench. Synthesis and layout runs are named as
@@ -424,3 +426,175 @@ of a band then exceeds the limit scaled to the column count at 11 and 12
 columns, so the column count is chosen within 6 to 10 (Ruapehu-ME
 specification, section Cycle budget). The first synthesis set it to six
 (finding 19).
+
+Review of the release 1.1 plan
+==============================
+
+One reader, given the requirements, the plan and release 1.0's records,
+worked cases through the plan's section on release 1.1. The plan was
+corrected for each finding, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Baseline on the old kit
+     - Release 1.0's 50,810 cells allow x1 flops. The kit update alone
+       added 200 µm² and 0.8 mW to the partition, and a new outline and
+       fresh placement move the figures again, so a change that saves
+       nothing reads as a saving.
+     - Serious
+     - The baseline is release 1.0's RTL taken through release 1.1's
+       flow, recorded at synthesis, placement, clock tree and route, and
+       every figure is compared at the same stage.
+     - Run ``study-1``, baseline
+   * - 27
+     - Decision on the wrong quantities
+     - 95.0 of the partition's 127.4 mW is macro power, so a tenth of the
+       total is 39% of the logic's 32 mW. Removing all 6,975 ``AO32x1``
+       cells saves 13.7% of the cell count but 8% of the area.
+     - Serious
+     - Decide on routed standard-cell area and on logic power (total less
+       macro power), a tenth of either.
+     - Run ``study-1``, routed area and logic power against the baseline
+   * - 28
+     - Candidates ranked before the clock tree
+     - Layout added 12% cells in release 1.0, and clock-gating changes act
+       on the clock network (14,131 clock pins, about 3.6 mW), which ideal
+       clocks hide.
+     - Serious
+     - Judge candidates at the clock-tree stage with propagated clocks
+       and the workload's activity, and build the combination through
+       routing before deciding.
+     - Run ``study-1``
+   * - 29
+     - Release 1.0 no longer rebuilt
+     - With release 1.1's RTL in place of release 1.0's, the ECO
+       configuration would start from a release 1.1 database, swap nothing
+       and sign off under release 1.0's name.
+     - Serious
+     - Release 1.0's RTL, scripts and configurations stay. Release 1.1 is
+       built in a copy with its own build folder and configurations.
+     - ``make signoff`` runs the three releases. Release 1.0's inputs are
+       unchanged since its commit (run ``signoff-4``).
+   * - 30
+     - Outline sized with no growth
+     - Release 1.0's area grew 6% from placement to route, and a 3%
+       allowance gave 56.43%. With the width fixed by the macro pairs, a
+       tenth less area makes the partition 1.60:1 and the die 3.32:1.
+     - Serious
+     - Size for 55% after routing with release 1.1's measured growth,
+       check 56% on the final layout, keep the die about 3:1 and change
+       the arrangement if it would not.
+     - Own utilization and outline checks on release 1.1's final layout
+       (run ``signoff-4``)
+
+Review of release 1.1
+=====================
+
+One reader, given the requirements, the plan and the changed sections of
+the specification (Release 1.1 and the sections that it points from),
+worked concrete cases through them and checked them against release 1.1's
+RTL, synthesis script, layout scripts and constraints. The changed sections then still held the
+pipeline clock gates of the study, which release 1.1 did not take. Layout
+figures below come from the study's combined layout, which holds all three
+of the study's changes (42,953 cells, 13,122 flops, 676 clock gates), timed in
+OpenSTA at SS on its extracted parasitics with the functional
+constraints. They are estimates until release 1.1's own sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - Clock skew at the gates misstated, and the enable timing of the
+       gates not budgeted
+     - Section Hold at gated clocks bounds the tree's skew at 30 ps. The
+       clock of a gate arrives well ahead of the registers that launch its
+       enable: ``clockgate$_513/CLK`` at 133.1 ps against 255.2 ps at
+       ``u_window_loader.u_quarter_former.sum_current``, a setup skew of
+       141.3 ps. Enables of gates added by synthesis come from deep logic.
+       That of ``clockgate$_425`` leaves ``u_cost_unit.coarse_cost[1]``
+       and passes 15 cells (635 ps), and the gate's setup is 56.6 ps
+       (93.7 ps at ``clockgate$_11``). The section says nothing of these
+       paths.
+     - Minor
+     - State that the 30 ps bound holds between registers only, that a
+       gate's clock is up to about 120 ps early, and that each enable is
+       a clock-gating check in sign-off's slack in ``func`` mode. On the
+       study's layout the worst enable has +142.8 ps, the pipeline gates
+       +391.3 ps and ``res_ready`` into ``clockgate$_15`` +257.5 ps.
+     - Specification fixed (Release 1.1, Hold at gated clocks). Release
+       1.1 sign-off slack at SS and FF with its gating checks, run
+       ``signoff-4``
+   * - 32
+     - Gates that never close pass every check
+     - An enable stuck at 1, such as ``stage_valid[4]`` tied high or a
+       synthesis gate that keeps its enable open, behaves as release 1.0
+       does, as the section on pipeline clock gates then noted. All nine partition
+       bench tests, equivalence to the same RTL and sign-off then pass,
+       while the 1,868 bits behind the 20 pipeline gates toggle in every
+       cycle and the change saves nothing.
+     - Minor
+     - Name the run that shows the gates closing. With the workload's
+       activity at the clock-tree stage, each of the 20 pipeline gates'
+       clocks must toggle in at most 8 of 10 cycles of the coarse search
+       and not at all between searches, and the logic power is compared
+       with the baseline's.
+     - Run ``study-1``: with the workload's activity at the clock-tree
+       stage, sequential power falls from 17.59 to 12.26 mW with the
+       synthesis gates, which therefore close. The pipeline gates were
+       open in 95.3% of the workload's cycles, saved nothing and are not
+       in release 1.1.
+
+Checked and found sound. The cycle count is unchanged. No register is
+added between the bank address and the accumulated SAD, the cost unit
+keeps four stages and three tree levels at six columns, and the partition
+bench on release 1.1's RTL prints ``ctu_cycles`` 42,161, as release 1.0
+does. The bank address is registered in cycle 0, and ``slots``,
+``rotated``, ``aligned``, ``difference``, ``quad_sum``, the T2 sums and
+the accumulators follow in cycles 2 to 8, so eight of the nine cycles are
+used. The add that forms ``fine_dx`` and ``fine_dy`` reads the root
+registers and feeds the tracker's ``compare_dx`` and ``compare_dy``
+registers, outside the loop from ``decided_cost`` through the compare back
+to ``decided_cost``. Each pipeline gate's enable is an OR of two pipe
+flops. In the synthesized netlist 105 gates have ``scan_en`` on their
+test enable and 571 have a tie cell, and after the scan step all 676 are
+on ``scan_en`` in the floorplan database. The top's only gate, the
+divider's, is on ``scan_en`` in its RTL. Gated registers take their clock
+at about 254 ps against 245 ps for free ones, and hold on the study's
+layout is +10.0 ps at FF after the clock tree and +6.4 ps after routing
+(+19.9 ps at SS). Gating hold at SS is +103.4 ps or more. Both pipes and
+both accumulate flags clear at the first edge of the registered reset, and
+a gated stage is read only in the cycle after it captured, so no held
+value is used after a reset in mid-search. The enables of the RTL gates
+are known from that edge. Column 0 is live in every record. A fine group
+starts at 0 to 16, and the last group at six columns starts at
+288 mod 17 = 16 with one live candidate, while coarse pass 7 starts at
+candidate 42. Vectors stay within ±96 in x and ±32 in y, so 8 bits never
+wrap. A dead column carries a vector of 0 and may have its lower flag set,
+but it is never valid, so it cannot win the tree or leave the queue. Coarse
+records arrive exactly C cycles apart, so a push meets the pop of the held
+record in the same cycle. A burst lasts at most 47 cycles, and bursts are
+160 cycles apart. With every candidate rejected the root is not valid and
+no ``fine_valid`` is raised. A reset between records clears every valid
+flag and the queue. The cost unit's assertions are live in the sign-off
+bench build, because this Verilator checks immediate assertions without
+``--assert`` (a small test stopped on a failing one). The netlist bench
+and equivalence of release 1.1 were not run. They would show that a
+register with a synchronous reset still takes it behind a gate added by
+synthesis. No four-state run of release 1.1's netlist was made, and
+gating hold was not timed at FF.

@@ -799,7 +799,9 @@ The partition outline is drawn from the area measured at the first
 synthesis and the growth measured after routing, to 218.65 x 146.34 µm
 (1.49:1, run ``route-1``). The outlines of the first placement
 (182.25 x 171.18 µm, run ``place-1``) and of the second
-(218.65 x 143.91 µm, run ``place-2``) are superseded.
+(218.65 x 143.91 µm, run ``place-2``) are superseded. These are release
+1.0's figures. Release 1.1 sets the width of the logic column by the rule
+given under Release 1.1.
 
 The ten macro columns stand along the edge away from the spine: eight
 window banks, the current CTU, and the quarter window over the bitmap,
@@ -895,7 +897,8 @@ with x2 flops, which puts the first release, built with x1 flops, near
 
 The floorplan script makes the column a whole number of macro pairs wide
 (one pair, 36.44 µm), so that the M5 straps east of it stay out of the
-pin channels, and the height a whole number of rows.
+pin channels, and the height a whole number of rows. Release 1.1's
+floorplan puts the column on a 0.432 µm grid instead (see Release 1.1).
 On the frozen outline the strip is 218.65 x 62.30 = 13,622 µm² and the
 column 36.44 x 84.0 = 3,061 µm². They hold all the cells, because the pin
 channels, the space beside the bitmap and the rows under the macros take
@@ -1171,8 +1174,10 @@ Scan
 ====
 
 All flops except the reset synchronizers are scan flops (``SDFH``, which
-chain through QN). Clock gates take ``scan_en`` on their test enable. A
-partition has eight chains, stitched by placement.
+chain through QN). Clock gates take ``scan_en`` on their test enable. In
+release 1.1 that includes the gates added by synthesis, whose test enables
+the layout connects (see Release 1.1). A partition has eight chains,
+stitched by placement.
 
 Top chain n enters at ``scan_in[n]`` and runs through chain n of
 ``u_part0`` to ``u_part7`` in turn, each behind a lockup latch. It leaves
@@ -1211,8 +1216,9 @@ column 3.
 
 A partition chain holds 1,766 or 1,767 flops, and each top chain 465 or
 466 of the top's own flops (run ``scan-1``), so a top chain holds about
-14,600 flops and a full load takes about 146 µs at 100 MHz. A scan shift
-simulation flushes every chain at both levels.
+14,600 flops and a full load takes about 146 µs at 100 MHz. These counts
+are release 1.0's. A scan shift simulation flushes every chain at both
+levels.
 
 Kit update
 ==========
@@ -1271,7 +1277,8 @@ the higher capacitance. Macros, outlines and pins stay where they are,
 and at least 90% of the unreplaced standard cells keep their locations.
 The post-ECO design signs off against the original limits in its own
 configuration with a frozen table. The partition is taken first, and the
-top follows on the partition's post-ECO views.
+top follows on the partition's post-ECO views. Release 1.1 is built on the
+updated kit from synthesis on and needs no ECO (see Release 1.1).
 
 The location rule counts the placed standard cells of the frozen database
 other than fillers and taps. A cell whose master the ECO changes is
@@ -1325,6 +1332,267 @@ estimate on the first release's routed netlist, with the swaps made in
 place and every layer's capacitance 10% higher, keeps setup at +41 ps at
 SS and hold at +11.6 ps at FF (design review, finding 24), so the repair
 is expected to need little of that room.
+
+Release 1.1
+===========
+
+Release 1.1 of the partition recovers area and power without changing
+what the partition does. It has the function, ports, clocks, modes, port
+budgets, cycle counts and testbenches of release 1.0, which is the first
+release together with its kit-update ECO. Two changes make it:
+
+- the cost unit and the records unit carry one vector per record instead
+  of one per column
+- synthesis puts clock gates in place of the recirculating multiplexers
+  of register enables
+
+Release 1.1 is built on the updated kit from synthesis on. Synthesis and
+each repair in the layout are barred from the cells that the update bans
+(see Kit update), and the layer RC of placement and routing and the
+extraction rules of sign-off carry the 10% higher M1 to M4 capacitance.
+Release 1.1 therefore needs no ECO. The partition outline is drawn by a
+finer rule, and the top is built again on the new partition. Release 1.0
+keeps its RTL, scripts and sign-off configurations and is built as before.
+Release 1.1 is built from a copy of the sources in which its own files
+replace those of release 1.0, in a build folder of its own.
+
+Vectors in the cost and records units
+-------------------------------------
+
+In release 1.0 the records unit registered the vector of each column, and
+the cost unit carried all of them through its four stages and
+its minimum tree. In release 1.1 the vectors of a record follow from the
+vector of column 0 and the column number, so only column 0's vector and
+one flag per column travel. The start offset of a fine group is
+start = C g mod 17, and a fine column wraps to the lower offset when
+start + j is 17 or more.
+
+.. list-table:: Vector of column j from column 0's
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Record and column
+     - dx
+     - dy
+   * - Coarse, any column
+     - dx\ :sub:`0` + 4j
+     - dy\ :sub:`0`
+   * - Fine, column on the upper offset
+     - dx\ :sub:`0` + j
+     - dy\ :sub:`0`
+   * - Fine, column on the lower offset
+     - dx\ :sub:`0` + j - 17
+     - dy\ :sub:`0` + 1
+
+At each record the records unit registers column 0's vector
+(``record_dx``, ``record_dy``), a wrap flag per column (``record_wrap``)
+and the live flags. For a fine record column 0's vector is (pdx - 8 +
+start, dy of the upper offset). For coarse pass p it is (4 (C p - 22), 4
+qdy), with no column wrapped. ``rec_dx[j]`` and ``rec_dy[j]`` are formed
+from these by combinational logic, and are 0 for a column that is not
+live. The ports of both units are those of release 1.0.
+
+Of the vectors, the cost unit reads only ``rec_dx[0]`` and ``rec_dy[0]``,
+and it forms a lower flag for each column, which is 1 where ``rec_dy[j]``
+differs from ``rec_dy[0]``. Stage 1 registers column 0's window x, its x
+difference from the predicted vector in both signs, and the y code lengths
+of dy\ :sub:`0` and dy\ :sub:`0` + 1. Stage 2 forms each column's window
+x, x code length and rejection from these and the column's step, and takes
+the y code length that the lower flag selects. Stages 1 to 4 carry one
+vector and the flags of each column.
+
+The minimum tree carries in each node the cost, the ok flag, the lower
+flag and the number of the winning column. At six columns it has six nodes
+on three levels. Where the level below has an odd number of entries, the
+last one passes on alone. Column 0's vector rides beside the tree. After
+the root, for winning column n, ``fine_dx`` is dx\ :sub:`0` + n, less 17 if
+the lower flag is set, and ``fine_dy`` is dy\ :sub:`0` plus the lower
+flag. The lowest column still wins a tie.
+
+The coarse queue holds one record and a full flag, in place of two entries
+and a count. The penalty floor, zone_lo - S, is registered in stage 1 for
+the record's own block size, in place of four floors for the four sizes
+registered each cycle. Both forms read ``zone_low`` in the same cycle,
+so the penalty is unchanged. The latency from ``rec_valid`` to
+``fine_valid`` and to ``coarse_valid`` is that of release 1.0.
+
+The new forms rely on three relations, which hold for any input that the
+partition can produce and at each column count from 6 to 12:
+
+.. list-table:: Relations of the vector forms
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Relation
+     - Reason
+     - Checked by
+   * - Column 0 of every record is live.
+     - A fine start offset is 0 to 16, so column 0 never wraps. Column 0 of
+       coarse pass p is candidate C p, at most C (PASSES - 1), which is
+       below 45.
+     - Record-shape assertion
+   * - In a live column j the vector is column 0's plus the step of the
+       table above, in integers.
+     - The records unit forms the vectors so. Coarse dx lies within ±88 and
+       fine dx within ±96, so an 8-bit vector never wraps.
+     - Record-shape assertion
+   * - The coarse queue is never overrun. A coarse record reaches stage 4 no
+       earlier than the cycle in which the last candidate of the held one
+       leaves.
+     - Coarse records of a row are exactly C cycles apart, and the queue
+       sends one candidate a cycle. A row's burst lasts
+       3 + (PASSES - 1) C cycles (45 at six columns, at most 47), and rows
+       start at least 160 cycles apart. Fine records never use the queue.
+     - Queue assertion
+
+Both assertions are immediate assertions in the cost unit, checked while
+the partition is out of reset. The record-shape assertion runs on each
+valid record. It requires column 0 to be live, the dy of each live column
+to equal column 0's or, in a fine record only, to exceed it by 1, and the
+dx of each live column to equal column 0's dx plus the column's step, with
+the lower offset taken where dy differs. The queue assertion runs in each
+cycle and requires that no coarse record enters a full queue unless the
+held one leaves in the same cycle. A failed assertion fails the testbench
+run. Synthesis ignores both.
+
+Clock gates added by synthesis
+------------------------------
+
+Release 1.0's synthesis adds no clock gate. The partition's only gates are
+the tracker's 85, and most register enables are recirculating
+multiplexers. In release 1.1 synthesis puts clock gates in place of
+register enables, where it finds that they pay. It uses
+``ICGx2_ASAP7_75t_R``, the cell of the clock-gate wrapper, for the gates
+that it adds, and keeps the gates that the RTL instantiates as written.
+The partition's synthesis of release 1.1 holds 656 gates, of which 85 are
+the tracker's and 571 added by synthesis.
+
+A gate added by synthesis takes the place of a register enable, so its
+registers take the RTL's value in each cycle and the testbenches see no
+difference. Synthesis ties the test enable of each gate that it adds low.
+The layout connects it to ``scan_en`` in the scan step after the
+floorplan, in the same pass that swaps the flops for their scan twins.
+That pass moves each clock gate whose test enable is not on the net of
+``scan_en`` onto that net, at both levels.
+
+.. list-table:: Test enables of the clock gates
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Gates
+     - Count
+     - Test enable
+   * - Tracker, one per table entry
+     - 85
+     - ``scan_en``, in the RTL
+   * - Added by synthesis
+     - 571
+     - tied low by synthesis, connected to ``scan_en`` by the layout's
+       scan step
+
+Resets
+------
+
+The partition's only reset is ``rst_n``, registered at its pin, and all its
+registers are on ``clk``. The register reset (``axil_aresetn``)
+and the divider hold do not reach the partition.
+
+.. list-table:: Reset at gated registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gates
+     - Under ``rst_n``
+   * - Added by synthesis
+     - A register with a synchronous reset takes it at the same edge as
+       in release 1.0, because its gate is open in each cycle in which the
+       reset would change it. A register without a reset holds.
+
+A gate added by synthesis opens on its register enable, which is built
+from registers and inputs as in release 1.0. In a four-state simulation
+its enable, and with it its gated clock, is unknown only while those
+registers are, that is before the first edge at which the reset is
+asserted. Every control flop still clears in one cycle of reset, so the
+minimum reset lengths given under Resets are unchanged.
+
+Scan shift
+----------
+
+A clock gate passes each clock edge while its test enable is high, and
+once the layout's scan step has run, the test enable of each gate in the
+partition is ``scan_en``. In shift mode ``scan_en`` is 1, so all gates are
+open and each gated flop shifts on each ``clk`` pulse like a flop on the
+free clock. The shift constraints set ``scan_en`` to 1, which keeps the
+gated branches clocked in timing. In ``func`` mode sign-off holds
+``scan_en`` at 0, and the gates follow their enables. During the layout
+the functional constraints leave ``scan_en`` and the scan inputs free, so
+that the shift paths are timed at the core clock and get hold repair.
+Gated flops are stitched into the chains with the others, and the scan
+shift simulation flushes each chain as for release 1.0.
+
+Hold at gated clocks
+--------------------
+
+A gated register takes its clock through a gate, which stands in the
+clock tree between the root and the register. The partition's clock tree
+step, which release 1.1 shares with release 1.0, builds one tree on
+``clk`` from the port, through the gates, to all register and SRAM
+clock pins, with sinks clustered under their drivers. The tree builder
+always balances the branches behind gates against the free branches, with
+the delay through each gate counted. The tree's skew between registers,
+with a reserve for routing, is bounded at 30 ps, and gates are not copied.
+A gate's own clock pin stands higher in the tree than the registers behind
+it, so it is clocked up to about 120 ps before the registers that launch
+its enable. Each enable is therefore timed as a clock-gating setup and
+hold check at the gate, in ``func`` mode at SS and FF, and sign-off's slack
+check includes these checks. The deepest enables come from the cost unit
+through about 15 cells.
+
+After the tree is built the constraints are read again, because the port
+budgets count from the mean clock arrival, and the clocks become
+propagated. Setup is then repaired, and hold is repaired at SS and FF
+with a margin of 10 ps over the 8 ps hold uncertainty, before detailed
+placement. Paths from free branches into gated ones, from gated branches
+into free ones and within gated branches are timed as any other path, with
+no exception. Sign-off times hold at SS and
+FF with extracted parasitics and 5% OCV in both modes, as for release 1.0.
+
+Loops and cycle budget
+----------------------
+
+The early-termination loop is unchanged. The accumulated SAD is registered
+eight cycles after the bank address, in cycle 8 of the nine allowed,
+because release 1.1 leaves the search core as it was.
+The three limits that keep early termination exact still hold, because the
+cost unit's latency and the tracker are those of release 1.0.
+
+The running-best compare and select in the tracker is still a one-cycle
+loop, closed in the cycle of the compare. The add that forms ``fine_dx``
+and ``fine_dy`` from the winning column's number lies after the root
+register of the minimum tree and before the tracker's compare register,
+outside the loop.
+
+The cycle budget is that of release 1.0. The longest CTU of the partition
+bench's workload run (``FIGURE ctu_cycles``) takes 42,161 cycles in both
+releases.
+
+Partition outline
+-----------------
+
+Release 1.0's floorplan makes the logic column a whole number of macro
+pairs wide. A smaller cell area can then shorten only the strip, which
+stretches the partition and the die. Release 1.1's floorplan takes the
+width from the aspect ratio (1.5) and the area, and gives the logic column
+what the five macro pairs leave of that width, rounded to a multiple of
+0.432 µm, the least common multiple of the site width and the M4 and M5
+pitches. The core width is then rounded up to whole sites, and the height
+comes from the area at the target utilization, in whole rows, as in
+release 1.0. A column narrower than 14 µm, too narrow for tapped rows,
+stops the floorplan. Because the column is no longer a whole number of
+pairs wide, the M5 straps over the macros are placed from each pair's own
+origin, and the column's middle straps from its own centre. The outline,
+die and utilization figures under Floorplan and Sizes are those of release
+1.0.
 
 Sizes
 =====
@@ -1403,5 +1671,7 @@ spine routing demand, and run on every placed database. The scan shift
 flush, the four-state reset check of the netlists and flat timing of the
 whole hierarchy run on the final netlists of both releases, and the ECO's
 own checks (no banned cell, the location rule, utilization) on the
-post-ECO databases. The runs that cover each review finding are listed in
+post-ECO databases. Release 1.1 runs the same checks on its own final
+netlists and layouts, with a count of banned cells at both levels in
+place of the ECO's checks. The runs that cover each review finding are listed in
 the design review record.
