@@ -32,10 +32,13 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # clock gates
-# Register enables get clock gates in place of their recirculating multiplexers, where
-# synthesis finds that they pay. The x1 gate is barred by the kit update, and the layout
-# ties each new gate's test enable to the scan enable.
-set_clock_gating -cells ICGx2_ASAP7_75t_R
+# The partition's register enables get clock gates in place of their recirculating
+# multiplexers, where synthesis finds that they pay. The x1 gate is barred by the kit update,
+# and the layout ties each new gate's test enable to the scan enable. The top keeps its
+# enables, since its clock plan balances each branch by hand.
+if {$top eq "me_part"} {
+    set_clock_gating -cells ICGx2_ASAP7_75t_R
+}
 
 # build
 # paths between registers are built 5% longer than the constraints' derate, as room for what
