@@ -66,7 +66,7 @@ include flow/netsim.mk
 include tools/study.mk
 
 .PHONY: all synth synth-part synth-top eq-part eq-part-placed early-part early-top \
-	bench ci-synth ci test clean-synth model-test function-part function-top ci-layout sim-part sim-top
+	bench function-part-release11 ci-synth ci test clean-synth model-test function-part function-top ci-layout sim-part sim-top
 
 all: synth
 
@@ -110,6 +110,11 @@ function-top:
 
 bench: function-part function-top
 
+# release 1.1's partition, from its copy of the sources
+function-part-release11: release11-source
+	signoff run signoff/me_part_release11.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/function_part_release11
+
 # the same benches in the four-state simulator
 sim-part:
 	@$(call simulate,me_part)
@@ -125,7 +130,7 @@ ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest eco-
 
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j 3 function-part function-top ci-layout sim-part sim-top
+	$(MAKE) -j 3 function-part function-top function-part-release11 ci-layout sim-part sim-top
 
 test: ci
 

@@ -2,10 +2,14 @@
 include = ["signoff/me_top.limits.toml", "build/release11/me_top/floorplan/signoff_power.toml"]
 design = "designs/me_top_release11.json"
 
+# the top's build folder, which trials of other top settings set
+[vars]
+top = "me_top"
+
 [files]
 synth = "build/release11/me_top/synth/me_top.v"
-def = "build/release11/me_top/final/me_top.def"
-gds = "build/release11/me_top/final/me_top.gds"
+def = "build/release11/$top/final/me_top.def"
+gds = "build/release11/$top/final/me_top.gds"
 
 [[macro]]
 name = "me_part"
