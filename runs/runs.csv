@@ -64,3 +64,10 @@ signoff-3,455037b,me_part,sign-off,6,34.2,,9.3,,0,9849,57112,whole run of both r
 signoff-3,455037b,me_top,sign-off,6,0.0,,11.2,,0,3135,21975,whole run of both releases: SIGNOFF PASS; drop 1.59%; flat timing passes; record signoff-3.rst
 signoff-3,455037b,me_part_eco,sign-off,6,26.5,,10.2,,0,10056,57125,post-ECO partition: SIGNOFF PASS; drop 0.74%; utilization 55.28%; record signoff-3.rst
 signoff-3,455037b,me_top_eco,sign-off,6,0.0,,11.2,,0,3205,22230,post-ECO top: SIGNOFF PASS; drop 1.57%; record signoff-3.rst
+study-1,f529a30,me_part,clock tree,6,,,,,,9913,55460,baseline: release 1.0 RTL on release 1.1's flow; logic 32.07 mW at the tree; record study-1.rst
+study-1,f529a30,me_part,route,6,31.3,0.0,10.2,,0,9948,55802,baseline routed; sign-off power 127.35 mW of which logic 32.33; record study-1.rst
+study-1,f529a30,me_part,clock tree,6,,,,,,9336,49187,synthesis clock gates; logic 26.66 mW; record study-1.rst
+study-1,f529a30,me_part,clock tree,6,,,,,,9985,56299,pipeline clock gates; logic 32.91 mW; not taken; record study-1.rst
+study-1,f529a30,me_part,clock tree,6,,,,,,9474,53660,one vector per record in the cost unit; logic 30.53 mW; record study-1.rst
+study-1,f529a30,me_part,route,6,84.9,0.0,6.4,,0,8915,47905,all three changes; logic 24.95 mW at the tree; record study-1.rst
+study-1,b8b5cb5,me_part,route,6,49.9,,5.8,,0,8922,48012,release 1.1 partition (gates and cost unit): sign-off slack and power 120.15 mW of which logic 25.24; record study-1.rst
