@@ -54,7 +54,10 @@ RELEASE11_RUNS := $(abspath $(SIGNOFF_OUT))
 
 .PHONY: release11-signoff-part release11-signoff-top release11-checks release11-layout
 
-release11-layout: release11/layout-top-on-part
+# With make -j 2 the top is laid out on the partition's views while the partition's run
+# goes on.
+release11-layout: release11/layout-part
+	$(MAKE) release11/layout-top
 
 release11-signoff-part: release11/layout-part
 	$(call keep_status,me_part_release11,signoff run signoff/me_part_release11.toml -j $(SIGNOFF_CORES) \
@@ -87,3 +90,15 @@ banned-none: $(KIT_UPDATE)/banned.txt $(PART_BUILD)/final/me_part.v $(TOP_BUILD)
 		$(call run_eco_check,banned_cells,python3 scripts/banned_cells.py count $$file --banned $(KIT_UPDATE)/banned.txt \
 			--check,$(BUILD)/checks/banned_$$(basename $$file | tr . _).log); \
 	done; exit $$status
+
+# release 1.1 alone: layout, both sign-off runs, views and own checks, then a summary that
+# fails on any step that failed or did not run
+RELEASE11_STEPS := me_part_release11 me_top_release11 checks_release11
+
+.PHONY: release11
+
+release11: release11-checks
+	@status=0; for step in $(RELEASE11_STEPS); do \
+		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
+		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
+		else echo "PASS $$step"; fi; done; exit $$status

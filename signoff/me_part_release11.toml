@@ -66,3 +66,23 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [power]
 workload = "test=workload"
+
+# release 1.1's own targets: a tenth less routed standard-cell area or logic power than
+# release 1.0's RTL on the same flow (9,948 um2 and 32.33 mW, run study-1), a smaller outline
+# than release 1.0's, and fewer synthesized cells
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 29.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8953
+
+[[goal]]
+figure = "die_area_um2"
+max = 31000
+
+[[goal]]
+figure = "synth_cells"
+max = 45000

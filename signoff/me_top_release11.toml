@@ -97,3 +97,8 @@ reason = "byte 1 of every writable register is reserved, so its data and strobe 
 what = "unread_input"
 names = ["rc_data[18]", "rc_data[19]", "rc_data[20]", "rc_data[21]", "rc_data[22]", "rc_data[23]", "rc_data[24]", "rc_data[25]"]
 reason = "bits 25 to 18 of a rate-control word are unused in every message kind and are not read"
+
+# release 1.1's own target: a die smaller than release 1.0's 285,447 um2
+[[goal]]
+figure = "die_area_um2"
+max = 275000
