@@ -71,3 +71,7 @@ study-1,f529a30,me_part,clock tree,6,,,,,,9985,56299,pipeline clock gates; logic
 study-1,f529a30,me_part,clock tree,6,,,,,,9474,53660,one vector per record in the cost unit; logic 30.53 mW; record study-1.rst
 study-1,f529a30,me_part,route,6,84.9,0.0,6.4,,0,8915,47905,all three changes; logic 24.95 mW at the tree; record study-1.rst
 study-1,b8b5cb5,me_part,route,6,49.9,,5.8,,0,8922,48012,release 1.1 partition (gates and cost unit): sign-off slack and power 120.15 mW of which logic 25.24; record study-1.rst
+hold-3,adbe41e,me_top,final,6,0.0,,11.5,,144,3373,23634,release 1.1 top with hold padding; flat shift FF hold -5.5; record hold-3.rst
+hold-3,adbe41e,me_top,final,6,0.0,,11.4,,160,3222,21761,padding off; flat passes; record hold-3.rst
+hold-3,adbe41e,me_top,final,6,0.0,,0.8,,155,3114,21109,padding off and no input hold guard; slew fails; record hold-3.rst
+hold-3,710b69d,me_top,final,6,0.0,,10.7,,0,3121,21209,padding off and grid halo at the partitions: chosen; flat shift FF hold +5.3; record hold-3.rst

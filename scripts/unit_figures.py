@@ -124,7 +124,7 @@ def main():
     rows = collections.defaultdict(lambda: [0, 0, 0, 0.0])
     unknown = set()
     for name, master in instances(args.design):
-        if master.startswith("fakeram") or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+        if master.startswith("fakeram") or master == "me_part" or re.match(r"(TAPCELL|FILLER|DECAP)", master):
             continue
         if master not in areas:
             unknown.add(master)
