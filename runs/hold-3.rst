@@ -1,5 +1,5 @@
 Release 1.1 top: hold padding, input guard bands and the grid at the partitions
-==============================================================================
+===============================================================================
 
 Release 1.1's top is rebuilt on the smaller partition (212.49 x 141.48 µm),
 whose clock tree now passes 656 gates. Two settings of release 1.0's top
@@ -20,15 +20,14 @@ TOP_BUILD=...``). The sign-off command ran its slack and electrical checks
 on each (``--only slack,electrical``, routing too on d), and flat timing of
 the hierarchy read those runs with the partition's run of the same checks.
 
-=======  =======  =====  ======  ======  ========  ========  =========  =========  =========  ======
-variant  padding  hold   hold    cells   top hold  top       flat SS    flat FF    flat FF    router
-                  guard  buffers         at FF     setup FF  inputs     hold func  hold shift
-=======  =======  =====  ======  ======  ========  ========  =========  =========  =========  ======
-a        on       15     5,742   23,634  +11.5     +58.3     +24.5      +10.3      -5.5       144
-b        off      15     3,869   21,761  +11.4     +81.9     +20.6      +10.3      +1.1       160
-c        off      0      3,015   21,109  +0.8      +77.1     +26.0      +0.8       +0.8       155
-d        off      15     3,424   21,209  +10.7     +80.5     +11.0      +10.3      +5.3       0
-=======  =======  =====  ======  ======  ========  ========  =========  =========  =========  ======
+=======  =======  ==========  ============  ======  ===========  ============  ==============  =================  ==================  ======
+variant  padding  hold guard  hold buffers  cells   top hold FF  top setup FF  flat SS inputs  flat FF hold func  flat FF hold shift  router
+=======  =======  ==========  ============  ======  ===========  ============  ==============  =================  ==================  ======
+a        on       15          5,742         23,634  +11.5        +58.3         +24.5           +10.3              -5.5                144
+b        off      15          3,869         21,761  +11.4        +81.9         +20.6           +10.3              +1.1                160
+c        off      0           3,015         21,109  +0.8         +77.1         +26.0           +0.8               +0.8                155
+d        off      15          3,424         21,209  +10.7        +80.5         +11.0           +10.3              +5.3                0
+=======  =======  ==========  ============  ======  ===========  ============  ==============  =================  ==================  ======
 
 Slacks in ps. Cells and buffers are those of the final database, taps and
 fillers left out. Setup at SS reads 0.0 ps in every run, since the lockup
