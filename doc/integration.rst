@@ -67,12 +67,77 @@ taken first, and the top follows on the partition's post-ECO views.
        and routes again every net that has a wire on the partition's
        layers within 0.5 µm of a partition (run ``eco-3``)
 
+Release 1.1 is a third release of both levels, built on the updated kit
+from synthesis on with a smaller partition (see Release 1.1). Releases 1.0
+and its ECO are built as before and stay available.
+
 Because ports, pins, outline and logic are kept, the post-ECO views replace
 those of the first release in place. Only the swapped cells, the placement
 and routing around them, the parasitics and the timing differ.
 ``make kit-update`` writes the update as applied under
 ``build/kit_update``: the banned cells, the layout's barred cells, the
 layer RC and the extraction rules.
+
+Release 1.1
+-----------
+
+Release 1.1 has the function, ports, clocks, modes, port budgets and cycle
+counts of release 1.0 (specification, Release 1.1). Its partition carries
+one vector per record in the cost unit and takes clock gates from
+synthesis in place of most register enables. It is built on the updated
+kit from synthesis on, so it holds no banned cell and needs no ECO. Its
+views replace the post-ECO views, and these are what differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0 after the ECO
+     - Release 1.1
+   * - Partition outline
+     - 218.65 x 146.34 µm
+     - 212.49 x 141.48 µm, 1.50:1. The logic column is 30.24 µm wide, on a
+       0.432 µm grid, in place of one macro pair.
+   * - Die
+     - 943.11 x 302.67 µm (285,447 µm²)
+     - 918.38 x 292.95 µm (269,040 µm², 3.13:1). Channels 9.46 µm, spine
+       9.99 µm.
+   * - Partition pins
+     - South edge, from 2 µm in bit order on M5
+     - The same places for every signal pin but the scan pins, which sit
+       over each eighth of the narrower width. The M6 supply pins follow
+       the new height.
+   * - Top pins
+     - West strip and north and south edges
+     - The same order and layers. Pins on the north edge and along the
+       strip move with the lower die, by up to 9.7 µm in y.
+   * - Partition abstract
+     - Real shapes within 1 µm of the edge, every used layer closed beyond
+     - Written the same way. The top's core grid keeps 0.5 µm from the
+       partitions (run ``hold-3``).
+   * - Cells
+     - 57,125 in the partition, 22,230 in the top (run ``signoff-3``)
+     - 48,012 in the partition, 13,122 of them flops and 656 clock gates
+       (run ``study-1``)
+   * - Power of a partition on the workload
+     - 127.4 mW, 32.5 mW of it logic
+     - 120.2 mW, 25.2 mW of it logic (run ``study-1``)
+   * - Partition timing
+     - Setup +26.5 ps at SS, hold +10.2 ps at FF
+     - Setup +49.9 ps at SS, hold +5.8 ps at FF (run ``study-1``)
+   * - Top hold repair
+     - Pads ends that already meet the margin
+     - Repairs only ends that miss it, 1,873 buffers fewer (run ``hold-3``)
+   * - Build
+     - ``make eco-part``, ``make eco-top``
+     - ``make release11``, from a copy of the sources in
+       ``build/release11-source`` into ``build/release11``
+
+The partition's clock tree passes 656 gates and is about 70 ps deeper at
+FF than release 1.0's, and the views carry that in their arcs. The
+top's clock plan balances its registers to the partitions' registers by
+the views, as before.
 
 Views
 =====
@@ -534,7 +599,8 @@ and 2.0% in the top grid, at the typical corner.
      - Value
      - Run
    * - Partition power on the bench workload
-     - 127.4 mW, of which 94.9 mW is the SRAMs' stated power
+     - 127.4 mW, of which 94.9 mW is the SRAMs': 34.9 mW from their
+       Liberty models and the 60 mW that the analysis adds for them
      - ``signoff-2``
    * - Whole block
      - 1.03 W, 1.47 A on each rail
@@ -606,9 +672,10 @@ These figures are estimates:
   derated by 10% early and late at SS and FF. This concerns the
   partition's internal slack. The partition's port arcs begin or end at its pin
   registers, so its views carry no SRAM path.
-- The SRAMs' power is the stated figure for each macro (6 mW for a
-  256x128, 4 mW for a 256x64, 2 mW for a 256x32), not a measurement, so
-  the partition's power and both levels' drop rest on it.
+- The SRAMs' power is the fakeram models' own power plus a stated figure
+  for each macro that the analysis adds (6 mW for a 256x128, 4 mW for a
+  256x64, 2 mW for a 256x32, 60 mW a partition), not a measurement, so the
+  partition's power and both levels' drop rest on it.
 - The top's timing, power and drop rest on the partition's abstract and
   Liberty views. Sign-off times the top by those views as given, not flat.
   Paths across the partition boundary are covered by flat timing of the

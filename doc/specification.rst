@@ -906,6 +906,25 @@ none, so cells sit at 60.9% of the placeable area in the first release,
 62.1% after the kit-update swaps and 63.0% at the 56% limit. After routing
 the first release's utilization is 54.17% (run ``release-1``).
 
+Release 1.1 sizes its outline by the same rule with its own figures. Its
+cells take 8,338 µm² once the flops carry scan, and the clock tree, hold
+and port buffers and repair added 6.8% by the end of routing in the
+study's combined layout (run ``study-1``), so the growth is taken as 7%.
+No ECO follows, so 55% after routing is the aim:
+
+.. code-block:: text
+
+   area outside macros  = (8,338 x 1.07 + about 60) / 0.55   = about 16,330 µm2
+   partition area       = 16,330 + 13,694                    = about 30,020 µm2
+   width at 1.5:1       = sqrt(1.5 x 30,020)                 = about 212.2 µm
+   logic column         = 212.2 - 182.25, on a 0.432 µm grid = 30.24 µm
+   height               = 30,020 / 212.49, in whole rows     = 141.48 µm
+
+The outline is 212.49 x 141.48 µm (1.50:1) with a 57.48 µm strip. Its
+routed utilization is 54.87% (run ``study-1``), under the 56% limit. With
+the column kept at one macro pair, the same area would have given a
+partition of 218.65 x 137.3 µm (1.59:1) and a die of about 3.3:1.
+
 Die
 ~~~
 
@@ -918,6 +937,11 @@ tracks cross the partitions' M5 pins as deep as a via still fits, which
 leaves a 9.87 µm spine. The partitions are about 1.5:1
 because a 3:1 die of two rows of four needs that shape once the spine is a
 channel of at most 10 µm.
+
+Release 1.1 keeps the arrangement. Its columns stand at a pitch of
+221.95 µm (212.49 µm and a 9.46 µm channel), so the die is
+3 x 221.95 + 212.49 + 40.03 = 918.38 µm wide and 292.95 µm high, 3.13:1
+and 269,040 µm² (run ``hold-3``), with a 9.99 µm spine.
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
@@ -1651,6 +1675,34 @@ besides taps and fillers.
 
 The whole block misses the requirements' size of about 224,000 cells,
 because the partition does.
+
+Release 1.1 synthesizes on the updated kit to these counts (run
+``study-1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Level
+     - Cells
+     - SRAMs
+   * - ``me_part``
+     - 42,922, of which 13,122 flops and 656 clock gates
+     - 11
+   * - ``me_top`` own logic
+     - 13,084, of which 3,731 flops
+     - 0
+   * - Whole block
+     - about 356,000
+     - 88
+
+Against release 1.0's RTL on the same flow the partition has 1,009 flops
+fewer (the cost unit's vectors) and 7,984 cells fewer, most of them the
+enables' multiplexers that the clock gates replace. Its routed
+standard-cell area is 8,922 µm² against 9,948 µm² (10.3% less). The block
+is still about 1.6 times the requirements' size, and what limits it is the
+partition's storage: 13,122 flops, of which the SAD array holds 4,282 and
+the tracker 3,550, all needed by the function at six columns.
 
 Verification
 ============
