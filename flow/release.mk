@@ -14,7 +14,7 @@ RELEASE11_ALSO ?=
 .PHONY: release11-source kit-platform
 
 release11-source:
-	@stage=$$(mktemp -d $(RELEASE11_BUILD)-stage.XXXXXX) && mkdir -p $(RELEASE11_BUILD) && \
+	@mkdir -p $(RELEASE11_BUILD) && stage=$$(mktemp -d $(RELEASE11_BUILD)-stage.XXXXXX) && \
 	cp -r $(RELEASE11_TREE) $$stage/ && rm -rf $$stage/tools/release-1.1 && \
 	cp -r release-1.1/. $$stage/ && cp -r tools/release-1.1/. $$stage/tools/ && \
 	for path in $(RELEASE11_LEAVE_OUT); do rm -rf $$stage/$$path && cp -r $$path $$stage/$$path || exit 1; done && \
