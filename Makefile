@@ -111,7 +111,7 @@ function-top:
 bench: function-part function-top
 
 # release 1.1's partition, from its copy of the sources
-function-part-release11: release11-source
+function-part-release11: release11/kit-platform
 	signoff run signoff/me_part_release11.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff/function_part_release11
 
