@@ -172,20 +172,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # The straps are set pair by pair, since the column east of the third pair is not a whole
-# number of pairs wide.
+# number of pairs wide. The column takes the same pattern as far as both straps of a place
+# fit in it. Without it the column had one strap of each supply every 12.4 um, and its
+# clock buffers saw 3.4% of drop at sign-off.
+set strap_offsets [list 1.0 9.36 [expr {$macro_width + $pin_channel + 1.0}] [expr {$macro_width + $pin_channel + 9.36}]]
 set column_x [expr {$column_after_pair * $pair_width}]
 for {set pair 0} {$pair < 5} {incr pair} {
   set pair_x [expr {$pair * $pair_width + ($pair >= $column_after_pair ? $column_width : 0)}]
-  foreach offset [list 1.0 9.36 [expr {$macro_width + $pin_channel + 1.0}] [expr {$macro_width + $pin_channel + 9.36}]] {
+  foreach offset $strap_offsets {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $core_width -spacing 4.06 -offset [expr {$pair_x + $offset}]
+  }
+}
+foreach offset $strap_offsets {
+  if {$offset + 4.3 <= $column_width - 0.5} {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $core_width -spacing 4.06 -offset [expr {$column_x + $offset}]
   }
 }
 
 # The logic column has no pin channel and its rows end at macro backs, so it gets a
-# strap of each supply at its middle and one near each edge where the pattern leaves
-# a row end 4 to 6 um from the nearest strap of that supply.
-foreach {net offset} [list VDD 1.5 VDD [expr {$column_width / 2 - 1.2}] VSS [expr {$column_width / 2 + 0.9}] \
-    VSS [expr {$column_width - 1.6}]] {
+# strap of each supply near each edge and at its middle where the pattern leaves a row
+# end 4 to 6 um from the nearest strap of that supply.
+foreach {net offset} [list VDD 1.5 VSS [expr {$column_width / 2 + 0.9}] VSS [expr {$column_width - 1.6}]] {
   add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch $core_width \
     -offset [expr {$column_x + $offset}]
 }
