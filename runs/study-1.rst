@@ -117,7 +117,11 @@ setup at SS (ps)                 +31.3 (flow)  +49.9
 hold at FF (ps)                  +10.2 (flow)  +5.8
 ===============================  ============  ===========  ======
 
-Both figures save more than a tenth, so release 1.1 goes on. The hold
+Both figures save more than a tenth, so release 1.1 goes on. The released
+partition (run ``signoff-4``) differs from this layout only by the logic
+column's M5 straps, which its IR drop needed: its routed standard-cell
+area is 8,845.5 µm² (11.1% under the baseline) and its logic power
+25.30 mW of 120.21 mW (21.7% under). The hold
 figure of release 1.1 is the sign-off slack check's at FF, the baseline's
 the flow's own.
 

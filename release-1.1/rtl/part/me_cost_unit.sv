@@ -120,8 +120,22 @@ module me_cost_unit
   // record shape
   // every vector of a record is column 0's plus the column step, so only column 0's vector and a
   // lower-offset flag per column go down the pipeline
+  // The checks start once a reset has been seen, since a netlist simulation around this RTL
+  // starts its registers at random values.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && rec_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && rec_valid) begin
       assert (rec_live[0]);
       for (int column = 1; column < COLUMNS; column++) begin
         if (rec_live[column]) begin
@@ -491,7 +505,7 @@ module me_cost_unit
   assign queue_pop = queue_full & (serial_column == SERIAL_BITS'(COLUMNS - 1));
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(queue_push && queue_full && !queue_pop));
     end
   end
