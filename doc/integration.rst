@@ -118,14 +118,14 @@ views replace the post-ECO views, and these are what differ:
        partitions (run ``hold-3``).
    * - Cells
      - 57,125 in the partition, 22,230 in the top (run ``signoff-3``)
-     - 48,012 in the partition, 13,122 of them flops and 656 clock gates
-       (run ``study-1``)
+     - 47,176 in the partition, 13,122 of them flops and 656 clock gates
+       (run ``signoff-4``)
    * - Power of a partition on the workload
      - 127.4 mW, 32.5 mW of it logic
-     - 120.2 mW, 25.2 mW of it logic (run ``study-1``)
+     - 120.2 mW, 25.3 mW of it logic, and 0.93% drop (run ``signoff-4``)
    * - Partition timing
      - Setup +26.5 ps at SS, hold +10.2 ps at FF
-     - Setup +49.9 ps at SS, hold +5.8 ps at FF (run ``study-1``)
+     - Setup +20.3 ps at SS, hold +9.7 ps at FF (run ``signoff-4``)
    * - Top hold repair
      - Pads ends that already meet the margin
      - Repairs only ends that miss it, 1,873 buffers fewer (run ``hold-3``)

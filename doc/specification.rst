@@ -921,7 +921,7 @@ No ECO follows, so 55% after routing is the aim:
    height               = 30,020 / 212.49, in whole rows     = 141.48 µm
 
 The outline is 212.49 x 141.48 µm (1.50:1) with a 57.48 µm strip. Its
-routed utilization is 54.87% (run ``study-1``), under the 56% limit. With
+routed utilization is @UTIL11@ (run ``signoff-4``), under the 56% limit. With
 the column kept at one macro pair, the same area would have given a
 partition of 218.65 x 137.3 µm (1.59:1) and a die of about 3.3:1.
 
@@ -1699,7 +1699,8 @@ Release 1.1 synthesizes on the updated kit to these counts (run
 Against release 1.0's RTL on the same flow the partition has 1,009 flops
 fewer (the cost unit's vectors) and 7,984 cells fewer, most of them the
 enables' multiplexers that the clock gates replace. Its routed
-standard-cell area is 8,922 µm² against 9,948 µm² (10.3% less). The block
+standard-cell area is 8,845 µm² against 9,948 µm² (11.1% less, run
+``signoff-4``). The block
 is still about 1.6 times the requirements' size, and what limits it is the
 partition's storage: 13,122 flops, of which the SAD array holds 4,282 and
 the tracker 3,550, all needed by the function at six columns.

@@ -50,7 +50,7 @@ release11/%: release11-source
 # sign-off of release 1.1
 # The partition's run goes first, since the top's level check reads its report. The top's
 # power settings name the bumps that its floorplan placed.
-RELEASE11_RUNS := $(abspath $(SIGNOFF_OUT))
+RELEASE11_RUNS = $(abspath $(SIGNOFF_OUT))
 
 .PHONY: release11-signoff-part release11-signoff-top release11-checks release11-layout
 
