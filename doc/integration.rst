@@ -657,6 +657,13 @@ commit.
      - 33.0 ps
      - 40.7 ps, against 60 ps
 
+Release 1.1 was built and run whole from a clean checkout of commit
+0134519 (run ``signoff-4``): SIGNOFF PASS on its partition (28 checks;
+setup +20.3 ps at SS, hold +9.7 ps at FF, drop 0.93%) and on its top (29
+checks; hold +12.2 ps at FF, drop 1.63%), with flat timing of the whole
+hierarchy passing in both modes at SS and FF (worst hold +3.9 ps, shift
+mode at FF).
+
 The post-ECO configurations keep the original limits, read the updated
 extraction rules and compare each level with the first release in a
 frozen table (ports, logic, clock tree, placement, pins, pin order and

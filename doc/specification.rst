@@ -921,7 +921,7 @@ No ECO follows, so 55% after routing is the aim:
    height               = 30,020 / 212.49, in whole rows     = 141.48 µm
 
 The outline is 212.49 x 141.48 µm (1.50:1) with a 57.48 µm strip. Its
-routed utilization is @UTIL11@ (run ``signoff-4``), under the 56% limit. With
+routed utilization is 54.40% (run ``signoff-4``), under the 56% limit. With
 the column kept at one macro pair, the same area would have given a
 partition of 218.65 x 137.3 µm (1.59:1) and a die of about 3.3:1.
 

@@ -75,3 +75,5 @@ hold-3,adbe41e,me_top,final,6,0.0,,11.5,,144,3373,23634,release 1.1 top with hol
 hold-3,adbe41e,me_top,final,6,0.0,,11.4,,160,3222,21761,padding off; flat passes; record hold-3.rst
 hold-3,adbe41e,me_top,final,6,0.0,,0.8,,155,3114,21109,padding off and no input hold guard; slew fails; record hold-3.rst
 hold-3,710b69d,me_top,final,6,0.0,,10.7,,0,3121,21209,padding off and grid halo at the partitions: chosen; flat shift FF hold +5.3; record hold-3.rst
+signoff-4,0134519,me_part_release11,sign-off,6,20.3,,9.7,,0,8845,47176,release 1.1 partition from a clean checkout: SIGNOFF PASS; drop 0.93%; utilization 54.40%; logic power 25.3 mW; record signoff-4.rst
+signoff-4,0134519,me_top_release11,sign-off,6,0.0,,12.2,,0,3296,22469,release 1.1 top: SIGNOFF PASS; drop 1.63%; flat timing passes; record signoff-4.rst

@@ -29,6 +29,22 @@ me_part_eco,setup_slack_ns,0.026459
 me_part_eco,synth_cells,50810
 me_part_eco,timed_endpoints,59584
 me_part_eco,wire_length_um,522970
+me_part_release11,bench_candidate_columns,6
+me_part_release11,bench_ctu_cycles,42161
+me_part_release11,cell_area_um2,8845.47
+me_part_release11,core_area_um2,30063.1
+me_part_release11,ctu_cycles_at_8_columns,31620.8
+me_part_release11,die_area_um2,30063.1
+me_part_release11,excepted_endpoints,0
+me_part_release11,exceptions,2
+me_part_release11,hold_slack_ns,0.009697
+me_part_release11,logic_power_mw,25.3022
+me_part_release11,period_ns,0.909
+me_part_release11,power_mw,120.208
+me_part_release11,setup_slack_ns,0.020278
+me_part_release11,synth_cells,42922
+me_part_release11,timed_endpoints,56650
+me_part_release11,wire_length_um,467909
 me_top,bench_candidate_columns,6
 me_top,bench_ctus_per_second,359873
 me_top,cell_area_um2,3134.67
@@ -61,3 +77,19 @@ me_top_eco,setup_slack_ns,0
 me_top_eco,synth_cells,13082
 me_top_eco,timed_endpoints,17704
 me_top_eco,wire_length_um,383745
+me_top_release11,bench_candidate_columns,6
+me_top_release11,bench_ctus_per_second,359873
+me_top_release11,cell_area_um2,3295.77
+me_top_release11,core_area_um2,269039
+me_top_release11,ctus_per_second_at_8_columns,479831
+me_top_release11,die_area_um2,269039
+me_top_release11,excepted_endpoints,20
+me_top_release11,exceptions,7
+me_top_release11,hold_slack_ns,0.012174
+me_top_release11,max_delays_ns,0.909
+me_top_release11,period_ns,0.909
+me_top_release11,power_mw,973.627
+me_top_release11,setup_slack_ns,0
+me_top_release11,synth_cells,13084
+me_top_release11,timed_endpoints,17704
+me_top_release11,wire_length_um,378117
