@@ -62,6 +62,8 @@ include tools/tools.mk
 -include flow/layout.mk
 include flow/eco.mk
 include flow/release.mk
+include flow/release12.mk
+-include flow/metal_eco.mk
 include flow/netsim.mk
 include tools/study.mk
 
@@ -138,18 +140,21 @@ clean-synth:
 	rm -rf $(BUILD)/me_part/synth $(BUILD)/me_top/synth $(REAL_BUILD)/me_part/eq
 
 # sign-off
-# Every level of the three releases is rebuilt to GDS and judged whole by the sign-off
-# command: the first release's partition, then its top, then the post-ECO partition and
-# top, then release 1.1's partition and top, since each top's run needs its partition's to
-# stand on the same GDS. With
-# make -j 2 the layouts and ECOs go on beside the runs, which follow one another. Each
-# release's own checks run once its top's run is over, and a failed check or run is
-# reported without stopping the others; the summary at the end fails if any did.
+# make signoff builds and judges the current release, release 1.2 (flow/release12.mk):
+# its base and its metal ECO at both levels. Releases 1.0 and 1.1 keep targets of their
+# own, release10 and release11.
+#
+# make release10 rebuilds the first release's partition and top to GDS and judges them,
+# then the kit-update ECO of each level, since each top's run needs its partition's to
+# stand on the same GDS. With make -j 2 the layouts and ECOs go on beside the runs, which
+# follow one another. Each release's own checks run once its top's run is over, and a
+# failed check or run is reported without stopping the others; the summary at the end
+# fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 RECORD ?=
 
-.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco layout-top-on-part \
+.PHONY: signoff release10 signoff-part signoff-top signoff-part-eco signoff-top-eco layout-top-on-part \
 	eco-level-part eco-level-top checks-release checks-eco flat-timing flat-timing-selftest ir-split \
 	ir-split-selftest
 
@@ -188,9 +193,8 @@ signoff-top-eco: eco-level-top signoff-part-eco
 		--out $(SIGNOFF_OUT)/me_top_eco $(RECORD))
 
 # one sign-off run at a time when all are asked for
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter release10,$(MAKECMDGOALS)),)
 signoff-part-eco: | signoff-top
-release11-signoff-part: | signoff-top-eco
 endif
 
 # flat timing of the whole hierarchy, from the netlists and parasitics that the sign-off
@@ -258,12 +262,13 @@ checks-eco: signoff-top-eco
 	$(MAKE) ir-split IR_PART_RUN=$(SIGNOFF_OUT)/me_part_eco IR_TOP_RUN=$(SIGNOFF_OUT)/me_top_eco || status=1; \
 	exit $$status)
 
-SIGNOFF_STEPS := me_part me_top check_eco_part check_eco_top me_part_eco me_top_eco checks_release checks_eco \
-	me_part_release11 me_top_release11 checks_release11
+RELEASE10_STEPS := me_part me_top check_eco_part check_eco_top me_part_eco me_top_eco checks_release checks_eco
 
-signoff: signoff-part signoff-top eco-level-part eco-level-top signoff-part-eco signoff-top-eco \
-		checks-release checks-eco release11-signoff-part release11-signoff-top release11-checks
-	@status=0; for step in $(SIGNOFF_STEPS); do \
+release10: signoff-part signoff-top eco-level-part eco-level-top signoff-part-eco signoff-top-eco \
+		checks-release checks-eco
+	@status=0; for step in $(RELEASE10_STEPS); do \
 		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
 		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
 		else echo "PASS $$step"; fi; done; exit $$status
+
+signoff: release12
