@@ -197,7 +197,11 @@ foreach offset $strap_offsets {
 # The logic column has no pin channel and its rows end at macro backs, so it gets a
 # strap of each supply near each edge and at its middle where the pattern leaves a row
 # end 4 to 6 um from the nearest strap of that supply.
-foreach {net offset} [list VDD 1.5 VSS [expr {$column_width / 2 + 0.9}] VSS [expr {$column_width - 1.6}]] {
+# Release 1.2's column also gets a VDD strap near its east edge. Without it the clock
+# buffers at the column's north-east corner, 8 um from the nearest VDD strap, saw 1.07% of
+# drop at sign-off against 1%.
+foreach {net offset} [list VDD 1.5 VSS [expr {$column_width / 2 + 0.9}] VDD [expr {$column_width - 3.4}] \
+    VSS [expr {$column_width - 1.6}]] {
   add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch $core_width \
     -offset [expr {$column_x + $offset}]
 }
@@ -216,8 +220,10 @@ pdngen
 # the buses come in from the interface strip, and so stand under their pins with short
 # vertical wires to both partitions of the column. The pins are spread over about half
 # the width, so that the slices are not packed into the spine.
-# Chain n's scan pins sit over the n-th eighth of the width, where its flops are
-# stitched, on tracks between the bus pins.
+# Chain n's scan pins sit over the n-th eighth of the buses' span, on tracks between the
+# bus pins. Pins east of that span, over their chains' flops, stood apart from the buses'
+# merged edge shapes in the abstract, and the top's router read spacing faults and shorts
+# at some of them.
 set edge_pins {fwd_valid fwd_ready fwd_kind[0] fwd_kind[1] fwd_ref_request fwd_cur_request fwd_cmd_request}
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend edge_pins "fwd_data\[$bit\]" "res_data\[$bit\]"
@@ -243,11 +249,42 @@ for {set index 0} {$index < [llength $edge_pins]} {incr index} {
   place_pin -pin_name [lindex $edge_pins $index] -layer M5 -location [list [expr {double($track) / $dbu}] 0] \
     -force_to_die_boundary
 }
-set chain_width [expr {$core_width / $scan_chains}]
+# A chain's pins keep 0.3 um from the M5 straps. The abstract merges a pin with a strap
+# 64 nm beside it into one wide shape, and the top's router read a spacing fault at such a
+# pin (scan_out[6] of every upper partition in the first release 1.2 floorplan).
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m5 && ![$box isVia]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+proc clear_of_straps {x} {
+  global straps dbu
+  foreach strap $straps {
+    lassign $strap low high
+    if {$x > $low - round(0.3 * $dbu) && $x < $high + round(0.3 * $dbu)} {
+      return 0
+    }
+  }
+  return 1
+}
+set bus_start [lindex $tracks $first]
+set bus_end [lindex $tracks [expr {$first + ([llength $edge_pins] - 1) * $pin_pitch_tracks}]]
+set chain_width [expr {double($bus_end - $bus_start) / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set centre [expr {round(($chain + 0.5) * $chain_width * $dbu)}]
+  set centre [expr {round($bus_start + ($chain + 0.5) * $chain_width)}]
   set index [lsearch -sorted -integer -bisect $tracks $centre]
   set index [expr {$index - ($index - $first) % $pin_pitch_tracks + $pin_pitch_tracks / 2}]
+  while {![clear_of_straps [lindex $tracks $index]] || ![clear_of_straps [lindex $tracks [expr {$index + $pin_pitch_tracks}]]]} {
+    incr index $pin_pitch_tracks
+  }
   foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] offset {0 1} {
     set track [lindex $tracks [expr {$index + $offset * $pin_pitch_tracks}]]
     place_pin -pin_name $pin -layer M5 -location [list [expr {double($track) / $dbu}] 0] -force_to_die_boundary
