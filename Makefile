@@ -131,8 +131,9 @@ ci-synth: synth-part synth-top eq-part
 ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest eco-selftest
 
 ci:
-	$(MAKE) model-test
-	$(MAKE) -j 3 function-part function-top function-part-release11 ci-layout sim-part sim-top
+	$(MAKE) model-test model-test-release12
+	$(MAKE) -j 4 function-part function-top function-part-release11 function-part-release12 function-top-release12 \
+		function-part-release12-eco function-top-release12-eco ci-layout sim-part sim-top
 
 test: ci
 

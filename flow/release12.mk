@@ -14,7 +14,7 @@ RELEASE12_PATCHES := $(sort $(wildcard eco/release-1.2/*.patch))
 # content is unchanged keep their dates
 define release12_copy
 @mkdir -p $(dir $(2)) && stage=$$(mktemp -d $(2)-stage.XXXXXX) && \
-cp -r $(RELEASE11_TREE) $$stage/ && rm -rf $$stage/tools/release-1.1 $$stage/tools/release-1.2 && \
+cp -r $(RELEASE11_TREE) model $$stage/ && rm -rf $$stage/tools/release-1.1 $$stage/tools/release-1.2 && \
 cp -r release-1.1/. $$stage/ && cp -r tools/release-1.1/. $$stage/tools/ && \
 cp -r release-1.2/. $$stage/ && { [ ! -d tools/release-1.2 ] || cp -r tools/release-1.2/. $$stage/tools/; } && \
 rm -rf $$stage/tools/release-1.1 $$stage/tools/release-1.2 && \
@@ -142,8 +142,11 @@ release12: release12-checks release12-eco-checks
 # benches, mutants and coverage of both copies, for continuous integration
 # The top's configurations include the power settings that its floorplan writes; before
 # any floorplan these runs need only the workload, which is what they get.
-.PHONY: release12-function-power function-part-release12 function-top-release12 function-part-release12-eco \
+.PHONY: model-test-release12 release12-function-power function-part-release12 function-top-release12 function-part-release12-eco \
 	function-top-release12-eco
+
+model-test-release12: release12-source
+	cd $(RELEASE12_SOURCE) && python3 -m pytest -q -p no:cacheprovider model
 
 release12-function-power: release12/kit-platform
 	@if [ ! -f $(RELEASE12_BUILD)/me_top/floorplan/sources.toml ]; then mkdir -p $(RELEASE12_BUILD)/me_top/floorplan; \
