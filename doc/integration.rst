@@ -69,7 +69,9 @@ taken first, and the top follows on the partition's post-ECO views.
 
 Release 1.1 is a third release of both levels, built on the updated kit
 from synthesis on with a smaller partition (see Release 1.1). Releases 1.0
-and its ECO are built as before and stay available.
+and its ECO are built as before and stay available. Release 1.2 adds a
+revision register and spare cells to release 1.1, and a metal-only ECO on
+it adds a flag to the result header (see Release 1.2).
 
 Because ports, pins, outline and logic are kept, the post-ECO views replace
 those of the first release in place. Only the swapped cells, the placement
@@ -138,6 +140,96 @@ The partition's clock tree passes 656 gates and is about 70 ps deeper at
 FF than release 1.0's, and the views carry that in their arcs. The
 top's clock plan balances its registers to the partitions' registers by
 the views, as before.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a read-only ``REVISION`` register and spare cells to
+release 1.1 in its base layers, and proves them with one functional change
+made as a metal-only ECO (specification, Release 1.2). The base has the
+function, ports, clocks, modes, port budgets and cycle counts of release
+1.1. The ECO marks the last CTU of each band in the result header and
+sets the metal revision to 1. These are what differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 23 29 29
+
+   * - Item
+     - Release 1.1
+     - Release 1.2 base
+     - Release 1.2 after the metal ECO
+   * - CTU command bit 15 and result header bit 18
+     - Bit 15 is ignored and bit 18 is 0
+     - As release 1.1
+     - Bit 18 marks the last CTU of a band, as rate control marks it in
+       bit 15 (interface manual, Rate-control link and Results)
+   * - ``REVISION`` at 0x044
+     - Unmapped, reads 0
+     - 0x0001_0200
+     - 0x0001_0201
+   * - Partition outline
+     - 212.49 x 141.48 µm
+     - 213.35 x 142.56 µm, 1.50:1, with a 31.10 µm logic column
+     - The base's
+   * - Die
+     - 918.38 x 292.95 µm (269,040 µm², 3.13:1)
+     - 921.83 x 295.11 µm (272,042 µm², 3.12:1) in the same arrangement.
+       Channels 9.46 µm, spine 9.99 µm (specification, Die).
+     - The base's
+   * - Partition pins
+     - Scan pins over each eighth of the width
+     - Chain n's scan pins over the n-th eighth of the bus pins' span, on
+       tracks between bus pins and at least 0.3 µm from any M5 strap.
+       Every other signal pin in release 1.1's place.
+     - The base's
+   * - Top pins
+     - West strip and north and south edges
+     - The same order and layers, placed by the same rules on the new die
+     - The base's
+   * - Spare cells
+     - None
+     - 90 clusters in the partition (180 spare flops, 186.3 µm²) and 34
+       in the top's west strip and spine (68 spare flops, 70.4 µm²), run
+       ``signoff-5`` (see Spare cells)
+     - The base's. The partition's part of the ECO takes three spare
+       flops and ten spare gates, and the top's takes four spare gates of
+       one cluster for command-word bit 9 (run ``signoff-5``).
+   * - Top repair
+     - A hold guard band of 15 ps at the inputs
+     - Guard bands of hold at the inputs and outputs and of setup at the
+       stream and rate-control inputs, and a last hold repair at 20 ps
+       (specification, Release 1.2, Port guard bands of the top)
+     - None after the ECO stage
+   * - GDS
+     - Release 1.1's layout
+     - The base layers carry the spare cells and the revision ties
+     - Differs from the base's in metal and via layers only. Every cell,
+       fill included, stands where it stood.
+   * - Partition abstract
+     - Written as described under Partition abstract
+     - Written the same way, on the new outline
+     - The base's, unchanged
+   * - Timing views, netlists and SPEF
+     - Release 1.1's
+     - The base's
+     - Written again at both levels after the ECO, the top's with the
+       post-ECO partition's views
+   * - Build
+     - ``make release11``
+     - ``make release12/TARGET``, from a copy of the sources in
+       ``build/release12-source`` into ``build/release12``
+     - ``make release12-eco/TARGET``, from a second copy with the RTL
+       patch of ``eco/release-1.2`` applied, in
+       ``build/release12-eco-source`` into ``build/release12-eco``
+
+Every release other than release 1.2 after its ECO ignores CTU command bit
+15, so rate control can set it for all of them. Software tells the base
+from the post-ECO release by ``REVISION``, which reads 0 in releases 1.0
+and 1.1. Because ports, pins, outlines and abstract are kept, the
+post-ECO views of both levels replace those of the base in place. Only
+the wiring, the netlist's connections, the parasitics and the timing
+differ.
 
 Views
 =====
@@ -245,8 +337,8 @@ arrival at the level's registers, through a reference pin once the clock
 tree is built. A tool without that helper must give the budgets the same
 reference.
 
-Five Tcl variables change what the files set, and the flow sets them only
-for its steps. With none of them set, the functional SDC holds
+Five Tcl variables change what the files set, and release 1.2's top reads
+three more. The flow sets them only for its steps. With none of them set, the functional SDC holds
 ``scan_en`` and ``scan_in`` at 0, drives every input by
 ``BUFx2_ASAP7_75t_R``, gives every input a minimum delay of 0 and its
 budget as the maximum, and counts the budgets from the clock itself.
@@ -266,7 +358,21 @@ budget as the maximum, and counts the budgets from the clock itself.
    * - ``port_setup_guard``
      - To a time in ps, which the top's ECO adds to every input's maximum
        delay while it repairs (75 ps), since that mean lies about 70 ps
-       later at SS (run ``eco-3``)
+       later at SS (run ``eco-3``). In release 1.2 the top's clock-tree
+       and global-route stages add it to the ``ref_`` and ``cur_``
+       inputs alone (75 ps).
+   * - ``rate_control_setup_guard``
+     - Release 1.2. To a time in ps, which the top's clock-tree and
+       global-route stages add to the ``rc_`` inputs' maximum delays
+       (20 ps)
+   * - ``port_output_hold_guard``
+     - Release 1.2. To a time in ps, which the top's ``ref_``, ``cur_``,
+       ``rc_`` and ``md_`` outputs and ``reg_phase`` take as a negative
+       minimum delay while the same stages repair hold (15 ps)
+   * - ``register_output_hold_guard``
+     - Release 1.2. The same for the ``axil_`` outputs (90 ps), whose
+       flops take ``clk`` straight through the divider's gate in shift
+       mode (specification, Release 1.2, Port guard bands of the top)
    * - ``clock_tree_built``
      - To 1: the budgets take their reference pin from the built tree
    * - ``views_without_driver``
@@ -482,7 +588,8 @@ manual (Resets at the ports).
 Scan
 ====
 
-All flops but the reset synchronizers are scan flops. The block has eight
+All flops but the reset synchronizers and the spare flops of release 1.2
+are scan flops. The block has eight
 chains, shifted in the ``shift`` mode with ``scan_en`` at 1 and ``clk`` at
 100 MHz. ``scan_en`` also drives the test enable of every clock gate,
 the divider's included, so every register shifts on every ``clk`` pulse.
@@ -565,6 +672,123 @@ about 57 nm inside the edge, and the top's rows are placed for that
 depth. With this abstract the top routed with no router violation and no
 LVS short at the pins (run ``pins-1``). The top's abstract is written in
 the same way.
+
+Spare cells
+===========
+
+Both levels of release 1.2 hold spare cells, so that a later fix of
+function or timing can be made in metal and via layers alone. Their
+count, mix and placement rules are given in the specification (Release
+1.2, Spare cells), with the clusters that each level holds.
+
+A cluster is 17 cells in one row, in index order from west to east.
+Each cell is named ``spare_<cluster>_<kind>_<index>``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 28 18
+
+   * - Instance
+     - Cell (``_ASAP7_75t_R``)
+     - Inputs
+     - Output
+   * - ``spare_<n>_dffhqn_0``, ``_1``
+     - ``DFFHQNx2``
+     - ``D`` tied, ``CLK`` on ``clk``
+     - ``QN`` open
+   * - ``spare_<n>_nand2_2``, ``_3``
+     - ``NAND2x1``
+     - ``A``, ``B`` tied
+     - ``Y`` open
+   * - ``spare_<n>_nor2_4``, ``_5``
+     - ``NOR2x1``
+     - ``A``, ``B`` tied
+     - ``Y`` open
+   * - ``spare_<n>_aoi21_6``
+     - ``AOI21x1``
+     - ``A1``, ``A2``, ``B`` tied
+     - ``Y`` open
+   * - ``spare_<n>_oai21_7``
+     - ``OAI21x1``
+     - ``A1``, ``A2``, ``B`` tied
+     - ``Y`` open
+   * - ``spare_<n>_aoi22_8``
+     - ``AOI22x1``
+     - ``A1``, ``A2``, ``B1``, ``B2`` tied
+     - ``Y`` open
+   * - ``spare_<n>_oai22_9``
+     - ``OAI22x1``
+     - ``A1``, ``A2``, ``B1``, ``B2`` tied
+     - ``Y`` open
+   * - ``spare_<n>_xor2_10``
+     - ``XOR2x1``
+     - ``A``, ``B`` tied
+     - ``Y`` open
+   * - ``spare_<n>_inv_11``, ``_12``
+     - ``INVx2``
+     - ``A`` tied
+     - ``Y`` open
+   * - ``spare_<n>_buf_13``, ``_14``
+     - ``BUFx4``
+     - ``A`` tied
+     - ``Y`` open
+   * - ``spare_<n>_tiehi_15``
+     - ``TIEHIx1``
+     -
+     - ``H`` open
+   * - ``spare_<n>_tielo_16``
+     - ``TIELOx1``
+     -
+     - ``L`` drives ``spare_<n>_tie``
+
+A tied input is on the cluster's net ``spare_<n>_tie``. In the partition
+the clusters are numbered first over the logic strip and then over the
+logic column, and in the top first over the west strip and then over
+the spine. In each region they run grid column by grid column from west
+to east, and in each grid column from south to north. The databases of
+each release give every cell's place.
+
+To use spare cells, an ECO takes spares near the logic that it changes,
+because every new connection is routed in metal alone. The ECO stage of
+the flow picks, for each new cell, the free spare of its kind nearest to
+the cell that it serves. A spare is free when every input, a flop's clock
+pin aside, is on its cluster's tie net and its output has no load, so a
+spare that an earlier ECO took is not picked again. Tie cells are left out
+of the pick. The ECO moves the inputs that the function needs from the tie
+net to the function's nets and connects the output to the loads. Inputs
+that the function does not need stay on the tie net as a constant 0, and
+a constant 1 is wired from the cluster's ``TIEHIx1`` by the ECO's own
+script. Gates, ties and tie nets carry a dont-touch attribute,
+which keeps repair away from them. An ECO lifts it on the cells and nets
+that it rewires, because the layout database refuses to connect or
+disconnect a pin of a dont-touch cell or net. The flops need care in three
+ways:
+
+- A spare flop gives QN only, so its state reaches the loads inverted
+  unless an inverter or an inverting gate restores it.
+- It has no reset pin. A flop that must be reset takes the reset through
+  a gate on its D input.
+- It is not a scan flop and stays out of the chains, so scan neither
+  loads nor observes it. Its clock pin is already a sink of the level's
+  clock tree, so it needs no clock work.
+
+Only the touched nets are then routed again. No cell is added, removed or
+moved, and repair may use spare buffers and rerouting alone. A used spare
+keeps its name, so a spare's connections, not its name, show whether it
+is free. The metal ECO of release 1.2 takes three spare flops and ten
+spare gates in the partition, and in the top four spare gates of one
+cluster (``spare_12_nand2_2``, ``spare_12_nor2_4``, ``spare_12_nor2_5``
+and ``spare_12_inv_11``), which form
+``next = before | (terms & message[15])`` on
+``u_rc_decoder.word_data[9]``. The terms are the two load terms that the
+and-or cell of word bit 8 holds beside message bit 14 (specification,
+Release 1.2, Metal-only ECO). The ECO record of run ``signoff-5`` lists
+every spare taken.
+
+Each later ECO also raises the metal revision by rewiring bits between
+the tie pairs of ``REVISION`` (specification, Release 1.2, Revision
+register). Going from metal revision 1 to 2, for example, moves bit 0 back
+to its low tie and bit 1 to its high tie.
 
 Power
 =====

@@ -16,6 +16,12 @@ The search rules, the clocks and resets, and the timing budgets are given
 in the Ruapehu-ME specification. This manual gives what is seen at the
 ports and registers.
 
+Releases 1.0, 1.1 and 1.2 have the same ports. Release 1.2 adds the
+``REVISION`` register, and its metal-only ECO (metal revision 1) adds a
+last-in-band flag to the CTU command, the command word and the result
+header. A field that not every release has names the releases that have
+it.
+
 Ports of me_top
 ===============
 
@@ -481,8 +487,9 @@ read.
      - Fields
    * - 0
      - CTU command
-     - [28:26] partition, [14] first in band, [13:8] QP (above 51 taken as
-       51), [7:0] CTU column n
+     - [28:26] partition, [15] last in band (release 1.2 after its metal
+       ECO, ignored by every other release), [14] first in band, [13:8] QP
+       (above 51 taken as 51), [7:0] CTU column n
    * - 1
      - Refresh update
      - [28:26] partition, [15:8] refresh width W in columns, [7:0] refresh
@@ -508,14 +515,21 @@ Rate control obeys these rules:
   update sent before a command is taken by it. A later update replaces one
   not yet taken.
 - Before a CTU command, every bitmap word that the CTU's copy reads
-  (picture columns 4n - 7 to 4n + 10, clamped to the picture) must hold
-  the stripes of that CTU's band. Stripes outside the picture carry the
-  value of the nearest stripe inside it. Words can be rewritten in any
-  command transfer as the refresh proceeds.
+  (picture columns 4n - 7 to 4n + 10, clamped to 0 and ``PICTURE`` - 1)
+  must hold the stripes of that CTU's band. Stripes outside the picture
+  carry the value of the nearest stripe inside it. Where the stream's
+  width W is less than ``PICTURE``, words W and above carry the stripes of
+  word W - 1 (see Register map). Words can be rewritten in any command
+  transfer as the refresh proceeds.
 - After a core reset, the first transfer to each partition is preceded by
   a refresh update for it, rewrites the bitmap words that its CTU reads,
   and ends with a CTU command that is first in band. The window, the
   previous vector and the held refresh column do not survive the reset.
+
+Rate control sets bit 14 in the command of the first CTU of a band and
+bit 15 in the command of the last CTU of the band, as the width of its
+stream's picture gives it. The command of a band of one CTU has both bits
+set. The block forms neither bit from its own registers.
 
 While ``CONTROL.enable`` is 0, ``rc_ready`` stays low.
 
@@ -549,6 +563,10 @@ holds:
    * - [8]
      - First in band
      - CTU command [14]
+   * - [9]
+     - Last in band
+     - CTU command [15] in release 1.2 after its metal ECO, 0 in every
+       other release
    * - [21:16]
      - QP
      - CTU command [13:8], above 51 taken as 51
@@ -602,6 +620,9 @@ one beat every two cycles. Beat 0 is the header:
      - First in band
    * - [17]
      - No valid vector: no block result of the CTU is valid
+   * - [18]
+     - Last in band (release 1.2 after its metal ECO, 0 in every other
+       release)
    * - [127:125]
      - Partition p. 0 on ``res_``, written by the top on ``md_``.
    * - Others
@@ -630,10 +651,16 @@ result holds:
    * - [63:49]
      - 0
 
+The first-in-band and last-in-band bits, the column and the QP of a
+header are those of the CTU's own command, whenever the command of the
+next CTU arrives.
+
 An invalid block result is all zero.
 
 On ``md_`` the results of one CTU are 44 contiguous beats with ``md_last``
-on the 44th, and the header carries the partition in [127:125]. The result
+on the 44th, and the header carries the partition in [127:125]. The top
+writes only those three bits, and every other bit of the header, [18]
+included, reaches ``md_`` as the partition sent it. The result
 chain moves whole CTUs, so beats of two CTUs never interleave. Its slices
 pass one beat every two cycles, so ``md_valid`` is low in at least every
 other cycle and a CTU takes at least 88 cycles on ``md_``. CTUs of one
@@ -782,9 +809,29 @@ domain, are reset to 0 by ``rst_n`` and wrap.
      - RO
      - CTUs of partition p whose last beat has left on ``md_``
      - 0
+   * - 0x044
+     - ``REVISION``, release 1.2
+     - RO
+     - [23:16] major number (1). [15:8] minor number (2). [7:0] metal
+       revision, 0 in the base and 1 after the metal ECO.
+     - 0x0001_0200, after the ECO 0x0001_0201
 
 A configuration write is taken by the CTU commands that the top forms
 after it. A CTU already commanded keeps the values of its command.
+
+``PICTURE`` holds one width for every partition, and every partition
+clamps its bitmap columns to it. Streams of different widths can be coded
+at once only when ``PICTURE`` holds the widest width and rate control
+writes, for each narrower stream of width W, bitmap words W to W + 6 of
+the partitions that code it with the stripes of word W - 1. Otherwise they
+cannot. W + 6 is the last word that the stream's last CTU reads when W is
+a multiple of four, and for other widths the words run to 4n + 10 of the
+last CTU n. The rule holds in releases 1.0, 1.1 and 1.2. The last-in-band
+bit of the CTU command does not depend on ``PICTURE``.
+
+``REVISION`` is a constant. It reads the same value after every reset,
+and a write to it is completed with OKAY and changes nothing. 0x00C and
+0x01C are unmapped in every release, and 0x044 in releases 1.0 and 1.1.
 
 Resets at the ports
 ===================
@@ -868,6 +915,10 @@ Where two requests can meet on one address or resource, the outcome is:
        (the order is free). It is in every later one.
    * - Two bitmap writes to one address
      - They are written in link order and the later one stays.
+   * - CTU command for the next CTU before the current CTU's header is
+       sent
+     - The header carries the flags, column and QP of the current CTU's
+       own command. The next command is kept for the next CTU.
    * - Configuration write during a CTU
      - Taken at the next CTU command. A write and a command formed in the
        same cycle may go either way (the order is free).

@@ -240,6 +240,20 @@ k = (x + 16) div 16 and window row w to stripe s = (w + 8) div 8, both 0 to
 17. The copy (18 columns by 18 stripes) is loaded at CTU start, copy
 column k from bitmap address clamp(4n - 7 + k, 0, picture width - 1).
 
+The picture width is the one in the ``PICTURE`` register, which holds a
+single width for every partition and so sets the bitmap clamp of every
+partition. Streams of different widths can be coded at once only when
+``PICTURE`` holds the widest width and rate control writes, for each
+narrower stream of width W, bitmap words W to W + 6 of the partitions
+that code it with the stripes of word W - 1. Otherwise they cannot. These
+words give the copy the replicated edge that a clamp at W would give. The
+last CTU of a stream W columns wide is n = W / 4 - 1, and its copy reads
+words 4n - 7 to 4n + 10, which is W - 11 to W + 6. Where W is not a
+multiple of four, the last CTU is n = ceil(W / 4) - 1 and the words to be
+written run from W to 4n + 10. This rule holds in releases 1.0, 1.1 and
+1.2. The last-in-band flag of release 1.2 comes from rate control and
+does not depend on ``PICTURE`` (see Release 1.2).
+
 The SAD of a 64x64 block is at most 1,044,480, the rate at most 11,776
 (se_bits sums to at most 32 over the search range) and the penalty cost at
 most 65,535, so a cost fits 21 bits.
@@ -320,8 +334,8 @@ holds eleven.
 
 The bitmap covers the window plus the filter margin on every side. A stripe
 outside the picture is written by rate control with the value of the
-nearest stripe inside it, and the partition clamps columns to the picture,
-because the reference is padded by replicating its edge.
+nearest stripe inside it, and the partition clamps columns to the width
+in ``PICTURE``, because the reference is padded by replicating its edge.
 
 During a search the search core owns the read ports of the banks, the
 current CTU and the quarter SRAM. The window loader writes those three only
@@ -801,7 +815,8 @@ synthesis and the growth measured after routing, to 218.65 x 146.34 µm
 (182.25 x 171.18 µm, run ``place-1``) and of the second
 (218.65 x 143.91 µm, run ``place-2``) are superseded. These are release
 1.0's figures. Release 1.1 sets the width of the logic column by the rule
-given under Release 1.1.
+given under Release 1.1, and release 1.2 applies that rule with its spare
+cells counted (see Release 1.2).
 
 The ten macro columns stand along the edge away from the spine: eight
 window banks, the current CTU, and the quarter window over the bitmap,
@@ -925,6 +940,9 @@ routed utilization is 54.40% (run ``signoff-4``), under the 56% limit. With
 the column kept at one macro pair, the same area would have given a
 partition of 218.65 x 137.3 µm (1.59:1) and a die of about 3.3:1.
 
+Release 1.2 adds the area of its spare cells to the cell area in the same
+rule (see Release 1.2, Partition outline).
+
 Die
 ~~~
 
@@ -942,6 +960,17 @@ Release 1.1 keeps the arrangement. Its columns stand at a pitch of
 221.95 µm (212.49 µm and a 9.46 µm channel), so the die is
 3 x 221.95 + 212.49 + 40.03 = 918.38 µm wide and 292.95 µm high, 3.13:1
 and 269,040 µm² (run ``hold-3``), with a 9.99 µm spine.
+
+Release 1.2 keeps the arrangement on its partition of 213.354 x 142.56 µm.
+Its columns stand at a pitch of 222.816 µm (4,642 M5 pitches, with a
+9.462 µm channel) east of a 40.032 µm strip, so the die is
+3 x 222.816 + 213.354 + 40.032 = 921.834 µm wide and
+2 x 142.56 + 9.99 = 295.11 µm high, 3.12:1 and 272,042 µm². The top's
+floorplan of run ``signoff-5`` prints it as:
+
+.. code-block:: text
+
+   die 921.83 x 295.11 um, partitions 213.35 x 142.56 um, channels 9.46 um, spine 9.99 um
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
@@ -1041,7 +1070,8 @@ the mean clock arrival over all registers, partitions' included, which
 lies about 15 ps earlier at FF and about 70 ps later at SS than that of the
 top's own registers. The top's repair therefore keeps a hold guard band of
 15 ps at its inputs, and the top's ECO a setup guard band of 75 ps, while
-sign-off keeps the budgets as stated.
+sign-off keeps the budgets as stated. Release 1.2 sets its own guard bands
+(see Release 1.2, Port guard bands of the top).
 
 Power grid and IR drop
 ======================
@@ -1197,11 +1227,11 @@ whole sign-off run (run ``signoff-2``), and the partition 0.73% and
 Scan
 ====
 
-All flops except the reset synchronizers are scan flops (``SDFH``, which
-chain through QN). Clock gates take ``scan_en`` on their test enable. In
-release 1.1 that includes the gates added by synthesis, whose test enables
-the layout connects (see Release 1.1). A partition has eight chains,
-stitched by placement.
+All flops except the reset synchronizers and the spare flops of release 1.2
+are scan flops (``SDFH``, which chain through QN). Clock gates take
+``scan_en`` on their test enable. In release 1.1 that includes the gates
+added by synthesis, whose test enables the layout connects (see Release
+1.1). A partition has eight chains, stitched by placement.
 
 Top chain n enters at ``scan_in[n]`` and runs through chain n of
 ``u_part0`` to ``u_part7`` in turn, each behind a lockup latch. It leaves
@@ -1618,6 +1648,345 @@ origin, and the column's middle straps from its own centre. The outline,
 die and utilization figures under Floorplan and Sizes are those of release
 1.0.
 
+Release 1.2
+===========
+
+Release 1.2 puts into the base layers what a later fix needs: a read-only
+revision register at the top and spare cells at both levels. A change of
+function or timing then costs new metal and via masks only, and software
+can tell one metal revision from another. The base of release 1.2 has the
+function, ports, clocks, modes, port budgets, cycle counts and partition
+RTL of release 1.1, with the register added at an address that earlier
+releases leave unmapped. It is built on the updated kit from synthesis on,
+as release 1.1 is, from a copy of release 1.1's sources with release
+1.2's own files over them, in a build folder of its own. Releases 1.0 and
+1.1 keep their RTL, scripts and sign-off configurations.
+
+One functional change, made as a metal-only ECO on the routed databases
+of the base, proves the spare cells and the register. It marks the last
+CTU of each band in the result header and sets the metal revision to 1.
+
+Revision register
+-----------------
+
+``REVISION`` holds the major and minor numbers of the release and its
+metal revision. Its address and fields are given in the interface manual
+(Register map). The major and minor numbers are constants of the read
+logic. Each of the eight metal-revision bits comes from a pair of tie
+cells of its own, ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``
+(module ``me_revision_bit``). The bit's net is wired to the low tie for 0
+and to the high tie for 1, so a metal edit changes the bit and no cell.
+Both ties carry a dont-touch attribute in the RTL, so that synthesis keeps
+the unused one, and the floorplan sets it again to keep repair away from
+them.
+
+The floorplan places the eight pairs before the spare cells, each pair
+side by side in one row, in the middle of the top's west strip where
+the register file's read logic gathers. Bits 0 to 3 stand in four
+neighbouring rows from the middle of the strip's height upward, about
+1 µm west of its centre line, and bits 4 to 7 in the same rows about 1 µm
+east of it.
+
+.. list-table:: Revision tie cells
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Instance
+     - Cell
+   * - ``u_axil_regs.g_revision[b].u_bit.u_high``
+     - ``TIEHIx1_ASAP7_75t_R``, output ``H``
+   * - ``u_axil_regs.g_revision[b].u_bit.u_low``
+     - ``TIELOx1_ASAP7_75t_R``, output ``L``
+
+Spare cells
+-----------
+
+Spare cells stand in clusters of one mix. A cluster holds 17 RVT cells
+side by side in one row, 7.67 µm wide and 2.07 µm² in all:
+
+.. list-table:: Spare cluster, west to east
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Index
+     - Cell (``_ASAP7_75t_R``)
+     - Use
+   * - 0, 1
+     - ``DFFHQNx2``
+     - New state. x2 is the smallest flop that the updated kit allows.
+   * - 2, 3
+     - ``NAND2x1``
+     - Two-input functions
+   * - 4, 5
+     - ``NOR2x1``
+     - Two-input functions
+   * - 6
+     - ``AOI21x1``
+     - AND-OR of three inputs, inverted
+   * - 7
+     - ``OAI21x1``
+     - OR-AND of three inputs, inverted
+   * - 8
+     - ``AOI22x1``
+     - A two-input multiplexer or a load enable, inverted
+   * - 9
+     - ``OAI22x1``
+     - OR-AND of four inputs, inverted
+   * - 10
+     - ``XOR2x1``
+     - Comparisons, parity and a controlled inversion
+   * - 11, 12
+     - ``INVx2``
+     - Polarity, since the flops give QN only
+   * - 13, 14
+     - ``BUFx4``
+     - Slew, long wires and hold repair
+   * - 15
+     - ``TIEHIx1``
+     - A constant 1, otherwise unconnected
+   * - 16
+     - ``TIELOx1``
+     - A constant 0, which holds every input of the cluster
+
+The flops hold new state, which gates alone cannot give, and the
+partition's part of the metal-only ECO below takes three of them. The
+gates together form any small function.
+
+Each level asks for the larger of two counts of clusters: enough for 2%
+of its standard-cell area after layout, and enough for its minimum number
+of spare flops. The cell area after layout is estimated at the floorplan as
+the cell area of the netlist with its flops counted as scan flops, times
+one plus the level's growth allowance. The top's allowance is larger,
+because layout adds about a fifth to the top's netlist in buffers and the
+clock tree.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Level
+     - Growth allowance
+     - Spare flops, at least
+     - Regions
+   * - ``me_part``
+     - 7%
+     - 64
+     - Logic strip and logic column
+   * - ``me_top``
+     - 20%
+     - 32
+     - West strip and spine
+
+The floorplan places the clusters after the scan swap and before global
+placement. The count is divided among the level's regions by area, at
+least one cluster to a region. Each region then gets a regular grid. Its
+square pitch is the square root of the region's area over its share. The
+grid has round(height / square pitch) rows, at least one, so a region
+lower than that pitch gets a single row, and as many columns as it takes
+to hold the share. The grid can therefore hold more clusters than the
+share, and a level more than it asked for. A cluster stands at each grid
+point, in the row nearest to the point that has a free run whose centre
+lies within half the smaller of the grid's two pitches of the point in x.
+A grid point without such a run stops the floorplan. Clusters are fixed
+(placement status ``FIRM``), so placement and legalization leave them in
+place, and they count in utilization as any other standard cell.
+
+The release 1.2 floorplans of run ``signoff-5`` print the clusters placed
+and the pitch of each region's grid, first for the partition (logic strip,
+then logic column) and then for the top (west strip, then spine):
+
+.. code-block:: text
+
+   spares: 90 clusters of 17 cells, 180 flops, 186.3 um2, grid pitch 11.9 x 14.6 and 10.4 x 14.0 um
+   spares: 34 clusters of 17 cells, 68 flops, 70.4 um2, grid pitch 20.0 x 26.8 and 73.5 x 9.8 um
+
+The top's west strip holds a grid of 2 by 11 clusters. The spine, 9.8 µm
+high between the partition rows, holds one row of 12, so a cluster there
+stands within 4.9 µm of its grid point in x. The top's minimum of 32
+spare flops takes 16 clusters, so the area rule sets its count.
+
+Every input of a cluster, the flops' D inputs included, is tied to the
+cluster's own ``TIELOx1`` by the net ``spare_<cluster>_tie``. Outputs are
+left open, and the ``TIEHIx1`` is free. The flops' clock pins are on the
+core clock net (``clk``) of their level, so the clock tree takes them as
+sinks and a flop that an ECO uses is already balanced. The spare flops are
+not scan flops. They are placed after the scan swap, so they stay out of
+the chains. The gates, the ties and each tie net carry a dont-touch
+attribute, which keeps repair from sizing or removing them. The flops are
+left without it, because the clock tree builder refuses a dont-touch sink.
+
+A spare cell is named ``spare_<cluster>_<kind>_<index>``, where the
+cluster is numbered from 0, the kind is the cell name in lower case
+without its drive, and the index is the cell's place in the cluster
+(``spare_12_nand2_2``, for example). Clusters are numbered region by
+region in the order of the table above, in each region grid column by
+grid column from west to east, and in each grid column from south to
+north.
+
+Partition outline
+-----------------
+
+The partition outline of release 1.2 is derived by release 1.1's rule
+(see Derivation of sizes) for 55% after routing, with the spare area added
+to the cell area. The release 1.2 floorplan reads 8,338 µm² of cells once
+the flops carry scan, as in release 1.1, and asks for 180 µm² of spare
+cells:
+
+.. code-block:: text
+
+   spare area          = 2% of 8,338 x 1.07, in whole clusters  = 87 x 2.07 µm2
+   area outside macros = (8,338 x 1.07 + 180 + about 70) / 0.55 = about 16,680 µm2
+   partition area      = 16,680 + 13,694                        = about 30,370 µm2
+   width at 1.5:1      = sqrt(1.5 x 30,370)                     = about 213.4 µm
+   logic column        = 213.4 - 182.25, on a 0.432 µm grid     = 31.10 µm
+   height              = 30,370 / 213.35, in whole rows         = 142.56 µm
+
+The 64 spare flops that the partition needs at least take 32 clusters, so
+the area rule sets the count. The outline is 213.35 x 142.56 µm (1.50:1),
+with a 58.56 µm logic strip and a 31.10 µm logic column, 0.86 µm wider and
+four rows higher than release 1.1's. The strip's share is 72 clusters, on
+a grid of 18 by 4 (11.9 x 14.6 µm), and the column's share of 15 is
+rounded up to a grid of 3 by 6 (10.4 x 14.0 µm). The release 1.2
+floorplan therefore places 90 clusters (see Spare cells).
+
+Partition pins and grid
+-----------------------
+
+The partition's signal pins stand where release 1.1 puts them, except the
+scan pins. Chain n's two scan pins sit over the n-th eighth of the span of
+the bus pins (from the edge's first signal pin at the west end to its
+last, the scan pins aside), rather than over the n-th eighth of the whole
+width. They stand on
+tracks between bus pins, and each is at least 0.3 µm from any M5 strap.
+In the first release 1.2 floorplan, which placed them by release 1.1's
+rule, a scan output stood 64 nm from a strap and the abstract merged the
+two into one shape. Scan pins east of the buses stood apart from the
+buses' merged edge shapes. The top's router read M5 spacing faults and M4
+shorts at such pins in every upper partition.
+
+The logic column has a VDD strap on M5 at its width less 3.4 µm from its
+west edge, besides the straps of release 1.1. Without it the clock
+buffers at the column's north-east corner saw 1.07% of drop at sign-off,
+against the partition's 1.0% share.
+
+Port guard bands of the top
+---------------------------
+
+Sign-off keeps the port budgets as stated, but the top's clock-tree and
+global-route stages repair against guard bands at the ports. Flat timing
+of the hierarchy counts the port budgets from the mean clock arrival of
+all registers, which the partitions' registers set, and not from that of
+the top's own registers. In shift mode the register port's flops take
+``clk`` straight through the divider's gate, about 80 ps before the
+partitions' registers, so the register port's outputs get the widest band.
+
+.. list-table:: Guard bands in the top's repair (run ``guard-1``)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Ports
+     - Guard band
+   * - Every input
+     - 15 ps of hold, as in releases 1.0 and 1.1
+   * - ``ref_`` and ``cur_`` inputs
+     - 75 ps of setup
+   * - ``rc_`` inputs
+     - 20 ps of setup
+   * - ``ref_``, ``cur_``, ``rc_`` and ``md_`` outputs, ``reg_phase``
+     - 15 ps of hold
+   * - ``axil_`` outputs
+     - 90 ps of hold
+
+The global-route stage repairs setup again after its hold repair, as in
+release 1.1, and then repairs hold once more with a margin of 20 ps.
+
+Metal-only ECO
+--------------
+
+The ECO changes only metal and via layers of the base's routed databases.
+Its RTL change is a patch applied to a copy of the release 1.2 sources,
+which adds the last-in-band flag to the rate-control decoder and the
+partition and sets the metal revision to 1. The synthesized netlist of
+that copy is the reference against which each post-ECO level is proved
+equivalent.
+
+A scripted stage on each level's routed base database maps the change
+onto spare cells and rewires their pins. For each new cell it takes the
+free spare of that kind nearest to the cell that it serves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Change
+   * - ``me_top``
+     - The net of metal-revision bit 0 moves from its low tie to its high
+       tie. Four spare gates of one cluster, a NAND2, two NOR2 and an
+       inverter (run ``signoff-5``), form
+       ``next = before | (terms & message[15])`` at the D input of
+       ``u_rc_decoder.word_data[9]``. Here ``before`` is the bit's next
+       value in the base, and the terms are the two load terms that the
+       and-or cell of word bit 8 holds beside message bit 14, so
+       command-word bit 9 takes bit 15 of a CTU command as bit 8 takes
+       bit 14.
+   * - ``me_part``
+     - Three spare flops hold the pending, active and header copies of the
+       flag. Ten spare gates form their loads and drive bit 18 of the
+       result header (run ``signoff-5``).
+
+Only the nets that the stage touches are routed again. No cell is added,
+removed or moved, fill included, so the base layers stay as they are.
+Repair after the stage may use spare buffers and rerouting, and nothing
+else. Ports, pins and outlines stay at both levels. The partition is taken
+first, its abstract stays the base's, and the top's ECO reads the
+post-ECO partition's timing views. A change that the spare cells cannot
+carry, or whose timing they cannot meet, is recorded with its path and
+cause and is not moved into the base layers.
+
+Last CTU of a band
+------------------
+
+In the wavefront each CTU row is a substream, which the entropy coder
+closes at its last CTU. After the metal-only ECO the partition marks that
+CTU in its result header, and mode decision passes the mark on. Rate
+control sets the mark, as it sets the first-in-band mark, because it knows
+the width of each stream's picture. ``PICTURE`` holds one width for every
+partition, and a flag formed from it would be wrong for one of two streams
+of different widths. With a 3840-pixel stream (240 columns) and a
+2560-pixel one (160 columns), a width of 160 would mark CTU column 39 of
+the wider stream's 60, and a width of 240 would never mark the narrower
+stream's last CTU. Streams of different widths share the bitmap clamp by
+the rule given under Blocks and costs, and the flag adds no condition to
+that rule.
+
+.. list-table:: Last-in-band flag
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Where
+     - Release 1.2 base
+     - After the metal-only ECO
+   * - CTU command on ``rc_``, bit 15
+     - Ignored
+     - Last in band
+   * - Command word on the forward bus, bit 9
+     - 0
+     - CTU command bit 15
+   * - Result header (beat 0), bit 18
+     - 0
+     - Last-in-band flag of the CTU's own command
+
+The partition keeps the flag in three registers. The pending copy loads
+when the command word is taken. The active copy loads at CTU start, with
+the CTU's column and first-in-band flag. The header copy loads when the
+result output takes the CTU's header fields, and sets header bit 18. The
+command of the next CTU can arrive before the header is formed, when rate
+control answers the request at once, and it changes only the pending copy.
+A band of one CTU has both flags set. The top passes the header up the
+result chain unchanged and writes only the partition number in bits
+[127:125], so the flag reaches ``md_`` as the partition sent it.
+
 Sizes
 =====
 
@@ -1704,6 +2073,11 @@ standard-cell area is 8,845 µm² against 9,948 µm² (11.1% less, run
 is still about 1.6 times the requirements' size, and what limits it is the
 partition's storage: 13,122 flops, of which the SAD array holds 4,282 and
 the tracker 3,550, all needed by the function at six columns.
+
+The partition RTL of release 1.2 is that of release 1.1. Its top adds the
+revision register, whose sixteen tie cells are kept, and both levels take
+spare cells at the floorplan (see Release 1.2). The counts above leave the
+spare cells out.
 
 Verification
 ============

@@ -47,19 +47,34 @@ set input_min 0
 if {[info exists ::port_hold_guard]} {
     set input_min [expr {-$::port_hold_guard}]
 }
-# The flow also sets register_output_hold_guard (ps) on the register port's outputs. In
-# shift mode their flops take clk straight through the divider's gate, and flat timing
-# counts their budget from the mean arrival of all registers, which left axil_arready
-# 3.9 ps of hold at FF in release 1.1.
+# output hold guard bands
+# The flow sets port_output_hold_guard (ps) on the outputs, and a larger
+# register_output_hold_guard on the register port's outputs, while it repairs hold. Flat
+# timing counts the outputs' budgets from the mean arrival of all registers, later than
+# the top's own, and read 1.4 ps of hold at FF on reg_phase without a guard (run
+# guard-1). In shift mode the register port's flops take clk straight through the
+# divider's gate, about 80 ps before the partitions' registers, which left axil_arready
+# 3.9 ps in release 1.1 and 2.1 ps in release 1.2's first layout.
+set output_min 0
+if {[info exists ::port_output_hold_guard]} {
+    set output_min [expr {-$::port_output_hold_guard}]
+}
 set register_output_min 0
 if {[info exists ::register_output_hold_guard]} {
-    set register_output_min $::register_output_hold_guard
+    set register_output_min [expr {-$::register_output_hold_guard}]
 }
-# The ECO also sets port_setup_guard (ps), since at SS the same mean lies later flat than at
-# the top's own registers, and adds it to the inputs' maximum delays while it repairs.
+# The flow also sets port_setup_guard (ps) and adds it to the stream inputs' maximum
+# delays. Their enables fan out to whole buffers, and at SS flat timing read ref_valid
+# 3.1 ps short without it (run guard-1). The rate-control inputs get the smaller
+# rate_control_setup_guard, since 75 ps there stopped the hold repair that they need,
+# and without one rc_data[29] missed by 3.9 ps flat behind its hold buffers.
 set input_extra 0
 if {[info exists ::port_setup_guard]} {
     set input_extra $::port_setup_guard
+}
+set rate_control_extra 0
+if {[info exists ::rate_control_setup_guard]} {
+    set rate_control_extra $::rate_control_setup_guard
 }
 
 # reference and current-CTU streams
@@ -68,32 +83,32 @@ set_input_delay {*}$outside -max [expr {320 + $input_extra}] $inputs
 set_input_delay {*}$outside -min $input_min $inputs
 set outputs [get_ports {ref_ready ref_request[*] cur_ready cur_request[*]}]
 set_output_delay {*}$outside -max 320 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min $output_min $outputs
 
 # rate-control link
 set inputs [get_ports {rc_valid rc_data[*]}]
-set_input_delay {*}$outside -max [expr {450 + $input_extra}] $inputs
+set_input_delay {*}$outside -max [expr {450 + $rate_control_extra}] $inputs
 set_input_delay {*}$outside -min $input_min $inputs
 set outputs [get_ports {rc_ready rc_request[*]}]
 set_output_delay {*}$outside -max 450 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min $output_min $outputs
 
 # results to mode decision
-set_input_delay {*}$outside -max [expr {410 + $input_extra}] [get_ports md_ready]
+set_input_delay {*}$outside -max 410 [get_ports md_ready]
 set_input_delay {*}$outside -min $input_min [get_ports md_ready]
 set outputs [get_ports {md_valid md_data[*] md_last}]
 set_output_delay {*}$outside -max 410 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min $output_min $outputs
 
 # register clock phase
 set_output_delay {*}$outside -max 410 [get_ports reg_phase]
-set_output_delay {*}$outside -min 0 [get_ports reg_phase]
+set_output_delay {*}$outside -min $output_min [get_ports reg_phase]
 
 # register port on clk_reg
 set register_side [at_mean_arrival clk_reg]
 set inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready
                        axil_arvalid axil_araddr[*] axil_rready}]
-set_input_delay {*}$register_side -max [expr {910 + $input_extra}] $inputs
+set_input_delay {*}$register_side -max 910 $inputs
 set_input_delay {*}$register_side -min $input_min $inputs
 set outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid
                         axil_rdata[*] axil_rresp[*]}]

@@ -80,12 +80,31 @@ proc eco_gate_enable {register} {
   }
 }
 
-# spare cells, unused until an ECO takes them
+# Free spare cells: every input on the cluster's tie net (a flop's clock aside) and no
+# load on the output. Spares that an earlier ECO took stay out of the pool.
+proc eco_spare_free {inst cluster} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal] && $pin ne "CLK"} {
+      if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_tie"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc eco_spares {} {
   global eco_spare_pool
   set eco_spare_pool [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_\d+_} [$inst getName]]} {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster] && ![string match TIE* [[$inst getMaster] getName]]
+        && [eco_spare_free $inst $cluster]} {
       dict lappend eco_spare_pool [[$inst getMaster] getName] $inst
     }
   }

@@ -234,6 +234,9 @@ detailed_placement
 set ::clock_tree_built 1
 set ::port_hold_guard $input_hold_guard
 set ::register_output_hold_guard $register_output_hold_guard
+set ::port_setup_guard $input_setup_guard
+set ::rate_control_setup_guard $rate_control_setup_guard
+set ::port_output_hold_guard $output_hold_guard
 read_constraints $sdc_file $stage_dir/constraints_tree.log
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -5,9 +5,12 @@ set stage_dir $build_dir/route
 file mkdir $stage_dir
 read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
-# repair keeps the inputs' and the register outputs' guard bands, see setup.tcl
+# repair keeps the ports' guard bands, see setup.tcl
 set ::port_hold_guard $input_hold_guard
 set ::register_output_hold_guard $register_output_hold_guard
+set ::port_setup_guard $input_setup_guard
+set ::rate_control_setup_guard $rate_control_setup_guard
+set ::port_output_hold_guard $output_hold_guard
 read_constraints $sdc_file $stage_dir/constraints.log
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -47,8 +50,13 @@ report_corner_slack $corners
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_padding_args
+# Hold is repaired once more after the second setup repair, which in release 1.2 took
+# the hold of a result slice's scan path at FF from +9.3 to -2.9 ps (run guard-1). This
+# pass keeps setup where it stands, and aims higher, since detailed routing then took
+# another 10 ps from that path against the global-route estimate.
 if {$setup_after_hold} {
   repair_timing -setup
+  repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_padding_args
 }
 detailed_placement
 global_route -end_incremental -guide_file $stage_dir/$design.guide \

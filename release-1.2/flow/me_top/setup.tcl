@@ -81,15 +81,22 @@ set trunk_repeater_pitch 200.0
 set balance_tolerance 5.0
 set partition_clock_slew 30.0
 set hold_margin 10
-# Extra hold margin at the inputs while the tree and global-route stages repair: flat timing
-# of the whole hierarchy counts the port budgets from the mean arrival of all registers,
-# about 15 ps earlier at FF than the top's own mean (run signoff-2). The constraints read
-# it as port_hold_guard; see the input hold guard band there.
+set final_hold_margin 20
+# Guard bands at the ports while the tree and global-route stages repair, in ps. Flat
+# timing of the whole hierarchy counts the port budgets from the mean arrival of all
+# registers, which the partitions' registers set, and not from the top's own (run
+# guard-1). It lies later at SS, so the inputs need setup margin, and it differs at FF,
+# so the inputs and outputs need hold margin: without the inputs' guard rc_data held
+# -8.0 ps flat in shift mode. The register port's outputs get more, since in shift mode
+# their flops take clk straight through the divider's gate, about 80 ps before the
+# partitions' registers. The constraints read these as port_hold_guard,
+# port_setup_guard, rate_control_setup_guard, port_output_hold_guard and
+# register_output_hold_guard.
 set input_hold_guard [flow_setting INPUT_HOLD_GUARD 15]
-# The register port's outputs keep this much more hold margin while the flow repairs, so
-# that shift mode, which the flow does not time, keeps its margin flat (see the register
-# output hold guard band in the constraints).
-set register_output_hold_guard [flow_setting REGISTER_OUTPUT_HOLD_GUARD 15]
+set input_setup_guard [flow_setting INPUT_SETUP_GUARD 75]
+set rate_control_setup_guard [flow_setting RATE_CONTROL_SETUP_GUARD 20]
+set output_hold_guard [flow_setting OUTPUT_HOLD_GUARD 15]
+set register_output_hold_guard [flow_setting REGISTER_OUTPUT_HOLD_GUARD 90]
 # Setup repair runs again after the hold repair of the global-route stage, whose buffers
 # can take the setup slack of a register that also ends a long input path (run hold-2).
 set setup_after_hold [flow_setting SETUP_AFTER_HOLD 1]
