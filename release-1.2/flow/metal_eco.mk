@@ -141,17 +141,17 @@ metal-eco-checks: $(KIT_UPDATE)/banned.txt
 	done; \
 	$(foreach check,$(CHECKS),$(call run_check,$(check),$(METAL_ECO_PART)/final/me_part.def,$(PART_CHECK_$(check)) \
 		$(if $(filter layers,$(check)),CHECK_LAYER_SETTINGS=$(PART_BUILD)/place/routing_layers.txt),$(METAL_ECO)/checks/part_$(check).log);) \
-	$(foreach check,$(TOP_CHECKS),$(call run_check,$(check),$(METAL_ECO_TOP)/final/me_top.def,$(TOP_CHECK_$(check)) \
+	$(foreach check,$(TOP_CHECKS),$(call run_check,$(check),$(METAL_ECO_TOP)/final/me_top.def,$(TOP_CHECK_$(check)) CHECK_LEFS=$(PART_VIEWS)/me_part.lef \
 		$(if $(filter layers,$(check)),CHECK_LAYER_SETTINGS=$(TOP_BUILD)/place/routing_layers.txt),$(METAL_ECO)/checks/top_$(check).log);) \
 	$(call run_check,spares,$(METAL_ECO_PART)/final/me_part.def,SPARE_FLOPS_MIN=64 SPARE_SHARE_MIN=1.5,$(METAL_ECO)/checks/part_spares.log); \
-	$(call run_check,spares,$(METAL_ECO_TOP)/final/me_top.def,SPARE_FLOPS_MIN=32 SPARE_SHARE_MIN=1.5,$(METAL_ECO)/checks/top_spares.log); \
+	$(call run_check,spares,$(METAL_ECO_TOP)/final/me_top.def,SPARE_FLOPS_MIN=32 SPARE_SHARE_MIN=1.5 CHECK_LEFS=$(PART_VIEWS)/me_part.lef,$(METAL_ECO)/checks/top_spares.log); \
 	exit $$status
 
 # spare cells of the base: flops per level, share of the cell area, fixed, tied and clocked
 check-spares: $(PART_BUILD)/final/me_part.def $(TOP_BUILD)/final/me_top.def
 	@mkdir -p $(BUILD)/checks; status=0; \
 	$(call run_check,spares,$(PART_BUILD)/final/me_part.def,SPARE_FLOPS_MIN=64 SPARE_SHARE_MIN=1.5,$(BUILD)/checks/part_spares.log); \
-	$(call run_check,spares,$(TOP_BUILD)/final/me_top.def,SPARE_FLOPS_MIN=32 SPARE_SHARE_MIN=1.5,$(BUILD)/checks/top_spares.log); \
+	$(call run_check,spares,$(TOP_BUILD)/final/me_top.def,SPARE_FLOPS_MIN=32 SPARE_SHARE_MIN=1.5 CHECK_LEFS=$(PART_VIEWS)/me_part.lef,$(BUILD)/checks/top_spares.log); \
 	exit $$status
 
 # the same check fails on a layout without spares

@@ -67,6 +67,38 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -guide_file $stage_dir/$design.guide
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}[tool_args detailed_route]
+
+# Hold is read again on extracted parasitics. Where the level asks for it, the thinnest
+# ends take spare buffers, and the nets that this touched are routed once more.
+if {[info exists eco_hold_margin]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stage_dir/routed.spef
+  read_spef $stage_dir/routed.spef
+  set routed_nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set routed_nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  set buffered [eco_hold_buffers $eco_hold_margin $eco_hold_setup_room]
+  puts "hold buffers from spares: $buffered"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [eco_net_pins $net])} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
+  }
+  global_route -end_incremental -guide_file $stage_dir/$design.guide
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}[tool_args detailed_route]
+}
 check_antennas -report_file $stage_dir/antenna.rpt
 global_connect
 check_placement -verbose

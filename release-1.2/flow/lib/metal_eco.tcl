@@ -183,3 +183,45 @@ proc eco_net {name} {
   }
   return $net
 }
+
+# pins and their nets, to find what a later edit touched
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Register endpoints whose hold at FF is under the margin take a free spare buffer ahead
+# of their pin, where setup at SS has room for it. Times in ps.
+proc eco_hold_buffers {margin setup_room} {
+  set taken 0
+  foreach path_end [find_timing_paths -path_delay min -corner FF -slack_max $margin -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set start [get_property [get_property $path_end startpoint] full_name]
+    if {[get_property $pin is_port] || [llength [get_ports -quiet $start]] > 0} {
+      continue
+    }
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner SS] 0] slack]
+    if {$setup < $setup_room} {
+      puts [format "hold at %s: %.1f ps, setup %.1f ps leaves no room" [get_full_name $pin] \
+        [get_property $path_end slack] $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set buffered [eco_net eco_hold_[incr taken]]
+    set buffer [eco_cell BUFx4 $inst [list A $net Y $buffered]]
+    eco_connect $inst $pin_name $buffered
+    puts [format "hold at %s: %.1f ps, buffered by %s" [get_full_name $pin] [get_property $path_end slack] \
+      [$buffer getName]]
+  }
+  return $taken
+}

@@ -62,3 +62,9 @@ eco_cell INVx2 $bit_9 [list A $bit_9_low Y $bit_9_next]
 eco_connect $bit_9 D $bit_9_next
 
 set eco_report_paths [list -through eco_command_word_bit_next]
+
+# The thinnest register ends at FF take spare buffers. Flat timing of the hierarchy read
+# a result slice's out_data[80] about 9.5 ps worse than the top's own timing (+9.2 ps),
+# where the slice's flops hang on two column taps 70 ps apart at FF (run guard-1).
+set eco_hold_margin 15
+set eco_hold_setup_room 100
