@@ -24,3 +24,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $stage_dir/spares.png
+save_image -width 1600 -area {0 0 300 296} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $stage_dir/spares_west.png
