@@ -598,3 +598,163 @@ and equivalence of release 1.1 were not run. They would show that a
 register with a synchronous reset still takes it behind a gate added by
 synthesis. No four-state run of release 1.1's netlist was made, and
 gating hold was not timed at FF.
+
+Review of the release 1.2 plan
+==============================
+
+One reader, given the requirements, the plan and the design as built,
+worked cases through the plan's section on release 1.2 (spare cells,
+revision register, metal-only ECO). The plan was corrected for each
+finding, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - Last-in-band flag formed from the one ``PICTURE`` width
+     - Partitions can code different pictures at once. With a 3840-wide
+       stream (W 240) and a 2560-wide one (W 160), W = 160 flags the wider
+       stream's CTU 39 of 60 and every later one, and W = 240 never flags
+       the narrower stream's last CTU. The same single width already sets
+       the bitmap clamp.
+     - Serious
+     - Rate control marks the last CTU in bit 15 of the CTU command. The
+       top carries it in command-word bit 9, and the partition passes it
+       to header bit 18. The single-width rule of the bitmap clamp is
+       stated in the specification and interface manual.
+     - Release 1.2 bench runs ``test=last_in_band`` of both levels (a top
+       case with a 20-column and an 8-column stream under a ``PICTURE`` of
+       16), on the post-ECO copies (run ``signoff-5``)
+   * - 34
+     - ``make signoff`` of every release too long to run
+     - Release 1.0 and its ECO took 3 h 28 min (run ``signoff-3``),
+       release 1.1 1 h 33 min (run ``signoff-4``), and release 1.2's base
+       and ECO add about 3 h, about 8 h in one run.
+     - Serious
+     - ``make signoff`` runs the current release, release 1.2's base and
+       ECO at both levels. Releases 1.0 and 1.1 keep the targets
+       ``release10`` and ``release11`` and their recorded runs.
+     - Run ``signoff-5`` (see its record for what was run whole)
+   * - 35
+     - Flag read when the header is formed
+     - The partition's width and command registers load on each command's
+       arrival, about 11 cycles after ``search_done`` when rate control
+       answers at once, while the header is formed about 13 cycles after
+       it, so a late read takes the next CTU's value.
+     - Minor
+     - The flag is taken with the CTU's column at CTU start and held to
+       the header.
+     - Partition run ``test=last_in_band`` (commands sent as soon as
+       asked for), which fails at CTU 0 on an RTL that takes the flag
+       from the pending command
+   * - 36
+     - ``REVISION`` at 0x00C fails the locked top bench
+     - The locked top bench reads 0x00C (and 0x01C, 0x040, 0x100, 0xFFC) as
+       unmapped, reading 0 at reset and after a write of all ones.
+     - Minor
+     - ``REVISION`` at 0x044, so the base passes the locked benches.
+       Release 1.2's own bench copies check the register.
+     - Locked top bench on the base, and top run ``test=revision`` of
+       both copies (run ``signoff-5``)
+
+Review of release 1.2
+=====================
+
+One reader, given the requirements, the plan and the changed sections of
+the specification, interface manual and integration notes, worked
+concrete cases through them and checked them against release 1.2's RTL,
+ECO patch, layout and ECO scripts and sign-off configurations, and against
+the floorplan logs, ECO records and post-ECO logic checks then built. No
+simulation, layout or sign-off was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - Single-width limit stated more strongly than the RTL imposes
+     - A 3840 stream (W 240) and a 2560 stream (W 160) with ``PICTURE`` at
+       240. The narrower stream's last CTU (n = 39) copies bitmap words 149
+       to 166, none clamped. If rate control writes words 160 to 166 of
+       that partition with word 159's stripes, the copy is exactly the one
+       that a width of 160 would give.
+     - Minor
+     - State the rule: ``PICTURE`` holds the widest width, and rate
+       control writes the words past a narrower picture's edge with the
+       edge's stripes. Otherwise streams of different widths cannot be
+       coded at once.
+     - Specification (Blocks and costs) and interface manual
+   * - 38
+     - Spare grid rule and the top's figures
+     - The top's spine is one row high. Its share of 12 clusters gives a
+       grid of 12 by 1 at 73.5 x 9.8 µm, and the search for a free run
+       reaches half the smaller pitch (4.9 µm), not half the pitch in x.
+       No document gave the top's 34 clusters.
+     - Minor
+     - State the reach and the single-row case, and give the top's
+       figures beside the partition's.
+     - Specification (Release 1.2, Spare cells), own spare check on both
+       levels (run ``signoff-5``)
+   * - 39
+     - The top's part of the ECO called a rewire
+     - The top's ECO record takes four spare gates of one cluster for
+       command-word bit 9, so a count of free spares from the documents
+       is four too many.
+     - Minor
+     - Say that the top takes four spare gates.
+     - Specification and integration notes, ECO record of run
+       ``signoff-5``
+   * - 40
+     - The ECO's pool holds spares already taken
+     - A second metal ECO that needs a flop near ``pending_first`` would
+       get the spare flop that the first one used for ``pending_last`` and
+       move its D input without a message. Only equivalence would show it.
+     - Minor
+     - The ECO stage takes only free spares: every input on the cluster's
+       tie net (a flop's clock aside) and no load on the output. Ties are
+       never taken from the pool.
+     - ``flow/lib/metal_eco.tcl`` of release 1.2, and the post-ECO spare
+       check, which counts free spare flops
+   * - 41
+     - Release 1.2 die not stated
+     - The documents gave only "the same arrangement" for the die, which
+       the top's floorplan prints as 921.83 x 295.11 µm.
+     - Minor
+     - Derive the die in the specification and add it to the integration
+       notes.
+     - Top outline check and sign-off's die figure (run ``signoff-5``)
+   * - 42
+     - A cited run without a record
+     - The outline section cited run ``signoff-5``, which had no record.
+     - Minor
+     - The record is written with the run.
+     - ``runs/signoff-5.rst``
+
+The reader also worked these cases and found them sound. A spare flop
+holds 0 from its first clock edge, through reset and scan shift, and
+nothing reads it, so neither the scan flush nor the four-state reset check
+can see it. The flag registers have no reset in the RTL or in the spare
+flops, and their unknown value can reach only ``res_data[18]`` in the
+header state, a data bit. ``REVISION`` is a constant at word 0x11, clear of
+the per-partition counters. With rate control answering at once, a command
+for CTU n + 1 changes only the pending copy before CTU n's header is
+formed. A band of one CTU sets header bits 16 and 18 together. After a
+core reset the next header needs a new command, CTU start and result
+start, which rewrite all three copies. The partition's ECO added, removed,
+moved and resized no cell and kept the seven frozen items, and equivalence
+proved every register of the patched netlist against the spare flops on
+the ungated clock with their hold multiplexers on the clock gates'
+enables.

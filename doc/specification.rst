@@ -1929,7 +1929,11 @@ free spare of that kind nearest to the cell that it serves:
        value in the base, and the terms are the two load terms that the
        and-or cell of word bit 8 holds beside message bit 14, so
        command-word bit 9 takes bit 15 of a CTU command as bit 8 takes
-       bit 14.
+       bit 14. After the first route the stage reads hold on extracted
+       parasitics, and four spare buffers of two spine clusters go ahead
+       of the register ends whose hold at FF is under 15 ps and whose
+       setup at SS has 100 ps to spare, the result slice's of run
+       ``guard-1`` among them.
    * - ``me_part``
      - Three spare flops hold the pending, active and header copies of the
        flag. Ten spare gates form their loads and drive bit 18 of the
