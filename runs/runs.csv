@@ -77,3 +77,9 @@ hold-3,adbe41e,me_top,final,6,0.0,,0.8,,155,3114,21109,padding off and no input 
 hold-3,710b69d,me_top,final,6,0.0,,10.7,,0,3121,21209,padding off and grid halo at the partitions: chosen; flat shift FF hold +5.3; record hold-3.rst
 signoff-4,0134519,me_part_release11,sign-off,6,20.3,,9.7,,0,8845,47176,release 1.1 partition from a clean checkout: SIGNOFF PASS; drop 0.93%; utilization 54.40%; logic power 25.3 mW; record signoff-4.rst
 signoff-4,0134519,me_top_release11,sign-off,6,0.0,,12.2,,0,3296,22469,release 1.1 top: SIGNOFF PASS; drop 1.63%; flat timing passes; record signoff-4.rst
+guard-1,84b5acd,me_top_release12,final,6,0.0,,-2.9,,0,,,release 1.2 top variant g (guard settings not committed): result slice hold; record guard-1.rst
+guard-1,7646ddc,me_top_release12,final,6,0.0,,0.3,,0,3410,23199,release 1.2 top with guards by port and a last hold pass: chosen; flat FF hold -0.3; record guard-1.rst
+signoff-5,7646ddc,me_part_release12,sign-off,6,47.0,,9.9,,0,9059,48825,release 1.2 base partition: 28 checks pass; record check has no row; drop 0.99%; utilization 54.53%; record signoff-5.rst
+signoff-5,7646ddc,me_top_release12,sign-off,6,0.0,,0.3,,0,3410,23199,release 1.2 base top: 28 checks pass; level check reads the partition's FAIL; drop 1.48%; flat FF hold -0.3; record signoff-5.rst
+signoff-5,7646ddc,me_part_release12_eco,sign-off,6,47.0,,9.9,,0,9059,48825,release 1.2 post-ECO partition: SIGNOFF PASS (29); frozen: 0 cells added/removed/moved, 25 nets rerouted; record signoff-5.rst
+signoff-5,7646ddc,me_top_release12_eco,sign-off,6,0.0,,7.7,,,3410,23199,release 1.2 post-ECO top: 29 checks pass, DRC not run; frozen: 0 cells added/removed/moved, 21 nets rerouted; flat timing passes; record signoff-5.rst
