@@ -98,6 +98,43 @@ set strip_net [clock_net clock_tap_strip]
 # Every other clock pin west of the first column joins the strip's tap, and every other
 # pin the column tap nearest along the spine. Clock gates take the strip's leg ahead of
 # its tap, since their own trees would else come out later than every register.
+# The flops of one module no wider than a tap pitch share the column tap nearest their
+# mean x. On the nearest tap of each pin, a result slice hung on two taps 71 ps apart at
+# FF, and its valid-to-data paths held 0.3 ps short in flat timing.
+proc sink_module {inst} {
+  set name [$inst getName]
+  set end [string last . $name]
+  if {$end < 0} {
+    return $name
+  }
+  return [string range $name 0 [expr {$end - 1}]]
+}
+
+set module_xs {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set x [clock_pin_x $iterm]
+  if {$x >= $strip_edge && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend module_xs [sink_module $inst] $x
+  }
+}
+set module_tap {}
+set tap_pitch [expr {[lindex $tap_x 1] - [lindex $tap_x 0]}]
+dict for {module xs} $module_xs {
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $tap_pitch} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set best_distance {}
+  foreach column {0 1 2 3} {
+    set distance [expr {abs($mean - [lindex $tap_x $column])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      dict set module_tap $module $column
+    }
+  }
+}
+
 set groups {}
 set gate_nets {}
 foreach iterm $sinks {
@@ -122,6 +159,9 @@ foreach iterm $sinks {
         dict lappend groups $tap [$gated_iterm getInst]
       }
     }
+  } elseif {$x >= $strip_edge && [dict exists $module_tap [sink_module $inst]]} {
+    set tap [dict get $module_tap [sink_module $inst]]
+    set net [lindex $tap_nets $tap]
   } elseif {$x >= $strip_edge} {
     set best_distance {}
     foreach column {0 1 2 3} {
