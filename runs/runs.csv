@@ -83,3 +83,8 @@ signoff-5,7646ddc,me_part_release12,sign-off,6,47.0,,9.9,,0,9059,48825,release 1
 signoff-5,7646ddc,me_top_release12,sign-off,6,0.0,,0.3,,0,3410,23199,release 1.2 base top: 28 checks pass; level check reads the partition's FAIL; drop 1.48%; flat FF hold -0.3; record signoff-5.rst
 signoff-5,7646ddc,me_part_release12_eco,sign-off,6,47.0,,9.9,,0,9059,48825,release 1.2 post-ECO partition: SIGNOFF PASS (29); frozen: 0 cells added/removed/moved, 25 nets rerouted; record signoff-5.rst
 signoff-5,7646ddc,me_top_release12_eco,sign-off,6,0.0,,7.7,,,3410,23199,release 1.2 post-ECO top: 29 checks pass, DRC not run; frozen: 0 cells added/removed/moved, 21 nets rerouted; flat timing passes; record signoff-5.rst
+tap-1,239390e,me_top_release12,slack and electrical,6,0.0,,13.1,,,,,release 1.2 base top with column taps by module; flat hold +9.0 ps at FF; record tap-1.rst
+signoff-6,239390e,me_part_release12,sign-off,6,47.0,,9.9,,0,9059,48825,release 1.2 base partition: SIGNOFF PASS (28); drop 0.99%; utilization 54.53%; record signoff-6.rst
+signoff-6,239390e,me_top_release12,sign-off,6,0.0,,13.1,,0,3285,21915,release 1.2 base top: SIGNOFF PASS (29); drop 1.47%; flat hold +9.0 ps at FF; record signoff-6.rst
+signoff-6,239390e,me_part_release12_eco,sign-off,6,47.0,,9.9,,0,9059,48825,release 1.2 post-ECO partition: SIGNOFF PASS (29); frozen: 0 cells added/removed/moved/resized, 25 nets rerouted; record signoff-6.rst
+signoff-6,239390e,me_top_release12_eco,sign-off,6,0.0,,13.1,,0,3285,21915,release 1.2 post-ECO top: SIGNOFF PASS (30); frozen: 0 cells added/removed/moved/resized, 11 nets rerouted; record signoff-6.rst

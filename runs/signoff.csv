@@ -45,6 +45,22 @@ me_part_release11,setup_slack_ns,0.020278
 me_part_release11,synth_cells,42922
 me_part_release11,timed_endpoints,56650
 me_part_release11,wire_length_um,467909
+me_part_release12,bench_candidate_columns,6
+me_part_release12,bench_ctu_cycles,42161
+me_part_release12,cell_area_um2,9058.52
+me_part_release12,core_area_um2,30415.7
+me_part_release12,ctu_cycles_at_8_columns,31620.8
+me_part_release12,die_area_um2,30415.7
+me_part_release12,excepted_endpoints,0
+me_part_release12,exceptions,2
+me_part_release12,hold_slack_ns,0.009924
+me_part_release12,logic_power_mw,25.1409
+me_part_release12,period_ns,0.909
+me_part_release12,power_mw,120.048
+me_part_release12,setup_slack_ns,0.046988
+me_part_release12,synth_cells,42922
+me_part_release12,timed_endpoints,56650
+me_part_release12,wire_length_um,474909
 me_part_release12_eco,bench_candidate_columns,6
 me_part_release12_eco,bench_ctu_cycles,42161
 me_part_release12_eco,cell_area_um2,9058.52
@@ -110,33 +126,33 @@ me_top_release11,timed_endpoints,17704
 me_top_release11,wire_length_um,378117
 me_top_release12,bench_candidate_columns,6
 me_top_release12,bench_ctus_per_second,359873
-me_top_release12,cell_area_um2,3410.22
+me_top_release12,cell_area_um2,3285.38
 me_top_release12,core_area_um2,272042
 me_top_release12,ctus_per_second_at_8_columns,479831
 me_top_release12,die_area_um2,272042
 me_top_release12,excepted_endpoints,20
 me_top_release12,exceptions,7
-me_top_release12,hold_slack_ns,0.000284
+me_top_release12,hold_slack_ns,0.013065
 me_top_release12,max_delays_ns,0.909
 me_top_release12,period_ns,0.909
-me_top_release12,power_mw,972.676
+me_top_release12,power_mw,972.344
 me_top_release12,setup_slack_ns,0
 me_top_release12,synth_cells,13092
 me_top_release12,timed_endpoints,17704
-me_top_release12,wire_length_um,378184
+me_top_release12,wire_length_um,356032
 me_top_release12_eco,bench_candidate_columns,6
 me_top_release12_eco,bench_ctus_per_second,359873
-me_top_release12_eco,cell_area_um2,3410.22
+me_top_release12_eco,cell_area_um2,3285.38
 me_top_release12_eco,core_area_um2,272042
 me_top_release12_eco,ctus_per_second_at_8_columns,479831
 me_top_release12_eco,die_area_um2,272042
 me_top_release12_eco,excepted_endpoints,20
 me_top_release12_eco,exceptions,7
-me_top_release12_eco,hold_slack_ns,0.007697
+me_top_release12_eco,hold_slack_ns,0.013065
 me_top_release12_eco,max_delays_ns,0.909
 me_top_release12_eco,period_ns,0.909
-me_top_release12_eco,power_mw,972.68
+me_top_release12_eco,power_mw,972.346
 me_top_release12_eco,setup_slack_ns,0
 me_top_release12_eco,synth_cells,13072
 me_top_release12_eco,timed_endpoints,17704
-me_top_release12_eco,wire_length_um,378582
+me_top_release12_eco,wire_length_um,356090
