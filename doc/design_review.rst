@@ -641,7 +641,8 @@ finding, and no requirement was eased.
      - ``make signoff`` runs the current release, release 1.2's base and
        ECO at both levels. Releases 1.0 and 1.1 keep the targets
        ``release10`` and ``release11`` and their recorded runs.
-     - Run ``signoff-5`` (see its record for what was run whole)
+     - Run ``signoff-6``, release 1.2's ``make signoff`` from a clean
+       checkout (4 h 8 min)
    * - 35
      - Flag read when the header is formed
      - The partition's width and command registers load on each command's
@@ -758,3 +759,101 @@ moved and resized no cell and kept the seven frozen items, and equivalence
 proved every register of the patched netlist against the spare flops on
 the ungated clock with their hold multiplexers on the clock gates'
 enables.
+
+Review of the top's register taps
+=================================
+
+One reader, given the requirements, the specification's sections on
+clocks, the floorplan and release 1.2, the integration notes' insertion
+section, the run records ``guard-1`` and ``tap-1`` and the top's tree
+stage, worked cases through the change of release 1.2 that gives a
+module's flops one column tap (specification, Release 1.2, Register taps
+of the top). The reader traced every clock pin of the signed-off top
+(run ``signoff-6``) to its tap and read sign-off's per-pin arrivals and
+slacks. No layout or sign-off was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - Spine slices still on two taps
+     - ``u_result_slice3`` spans 248.8 µm, over the 222.8 µm limit, so its
+       ``out_valid`` is on column 3's tap and four flops that it enables
+       on column 2's. ``g_result[0]`` has 55 flops west of the strip's
+       edge on the strip's tap and 81 on column 0's. ``g_fwd[1]`` has
+       ``in_ready`` on the strip's tap. The specification said that each
+       slice was clocked from one tap.
+     - Minor
+     - The specification states which slices span two taps. Giving each
+       slice the tap of the column that it serves, with a stop in the tree
+       stage on a slice over two taps, is not made in release 1.2 (open).
+     - Run ``tap-1``; sign-off hold of the three slices (+13.1 ps or more
+       at FF, run ``signoff-6``)
+   * - 44
+     - Overlapping slices on different taps hold the top's thinnest ends
+     - ``g_fwd[2]`` (mean x 405.1 µm) goes to column 1's tap and
+       ``g_result[2]`` (mean 483.6 µm) to column 2's, though they overlap
+       in x, and the scan chains pass between them. The four thinnest
+       hold ends at FF (+13.1, +14.8, +17.0, +18.4 ps) cross from column
+       2's tap to column 1's. The metal ECO's timing reads them at least
+       8 ps higher, so its 15 ps margin does not pick them.
+     - Minor
+     - The run record and the specification give sign-off's figures
+       beside the ECO's. One tap for overlapping slices, and an ECO hold
+       selection that agrees with sign-off, are not made in release 1.2
+       (open).
+     - Run ``tap-1``; post-ECO top hold (run ``signoff-6``)
+   * - 45
+     - Tap balance quoted from the estimate
+     - The record gave the tree stage's estimate (630.9 to 638.1 ps at
+       SS). On the routed layout the taps' mean arrivals lie 26.0 ps apart
+       at SS and 12.4 ps at FF, column 1's tap the latest at both.
+     - Minor
+     - The record gives the routed means of each tap at SS and FF, and the
+       specification says that the stage balances on its estimate.
+     - Run ``tap-1``
+   * - 46
+     - Cause of the input setup loss
+     - The record put the 14.7 ps loss of input setup at SS on the slices
+       that moved to column 1's tap. The worst input path ends on a flop of
+       the strip's tap that did not move, and its launch reference sits
+       behind a delay cell of the partitions' tree (65.1 ps).
+     - Minor
+     - The record names the path and says that the cause of the
+       difference is not shown, since the earlier worst path was not
+       kept.
+     - Run ``tap-1``
+   * - 47
+     - Records cited before they existed
+     - The record and the documents cited run ``signoff-6`` and gave the
+       metal ECO's four spare buffers of run ``signoff-5``.
+     - Minor
+     - The record of ``signoff-6`` and the run table's row are written
+       with the run, and the documents give its figures.
+     - ``runs/signoff-6.rst``
+   * - 48
+     - Request path longer than a column pitch between registers
+     - The top units allow no wire between two request-path registers
+       longer than a column pitch. Column 3's ``stage[0][5]`` stands at
+       x 714.1 µm and ``stage[1][5]`` at 253.5 µm, 460.6 µm apart, and five
+       ``rc_request`` port registers about 200 µm from their pins. Timing
+       passes (``rc_request`` output setup +174 ps at SS). The tree change
+       did not cause it.
+     - Minor
+     - None in release 1.2. Placing the stages by column, or stating the
+       rule as a timing limit, is open.
+     - Sign-off slack of the ``rc_request`` ports (run ``signoff-6``)
+
+The reader also worked these cases and found them sound. The lockup
+latches stay on the partitions' taps, and those behind ``u_part7`` that
+sit east of the strip keep the nearest tap. Hold in shift mode equals that
+of the functional mode at the top (+13.1 ps at FF). Every setup path
+between two taps has at least +161 ps at SS. The record's slacks, the
+4,419 hold buffers, 21,915 cells and 3,285 µm² match the build.

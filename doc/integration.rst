@@ -194,8 +194,7 @@ sets the metal revision to 1. These are what differ:
        ``signoff-5`` (see Spare cells)
      - The base's. The partition's part of the ECO takes three spare
        flops and ten spare gates, and the top's takes four spare gates of
-       one cluster for command-word bit 9 and four spare buffers for hold
-       (run ``signoff-5``).
+       one cluster for command-word bit 9 (run ``signoff-6``).
    * - Top repair
      - A hold guard band of 15 ps at the inputs
      - Guard bands of hold at the inputs and outputs and of setup at the
@@ -783,10 +782,10 @@ and ``spare_12_inv_11``), which form
 ``next = before | (terms & message[15])`` on
 ``u_rc_decoder.word_data[9]``. The terms are the two load terms that the
 and-or cell of word bit 8 holds beside message bit 14 (specification,
-Release 1.2, Metal-only ECO). Four spare buffers of two spine clusters
-(``spare_23`` and ``spare_24``) add delay at the four register ends whose
-hold at FF was under 15 ps. The ECO record of run ``signoff-5`` lists
-every spare taken.
+Release 1.2, Metal-only ECO). The stage gives a spare buffer to any
+register end of the top whose hold at FF its own timing reads under 15 ps
+after its first route, and in run ``signoff-6`` it read none. The ECO
+record of that run lists every spare taken.
 
 Each later ECO also raises the metal revision by rewiring bits between
 the tie pairs of ``REVISION`` (specification, Release 1.2, Revision
@@ -891,13 +890,13 @@ checks; hold +12.2 ps at FF, drop 1.63%), with flat timing of the whole
 hierarchy passing in both modes at SS and FF (worst hold +3.9 ps, shift
 mode at FF).
 
-Release 1.2 was laid out and run in its working build, one configuration
-at a time (run ``signoff-5``), not by one ``make signoff`` from a clean
-checkout, and is not signed off. The base partition passes 28 checks and
-fails only the run table's record, and the base top passes 28 and fails
-only its level check, which reads that partition report. The post-ECO partition gives SIGNOFF PASS (29 checks), and the post-ECO top passes the 29 checks that were run without its DRC check. The post-ECO release passes flat timing of the whole hierarchy in both modes at SS and FF (worst hold +3.1 ps, shift mode at FF).
-Flat timing of the base misses hold at FF by 0.3 ps on one result slice
-of the top, which the metal ECO mends with spare buffers.
+Release 1.2 is signed off from one ``make signoff`` of a clean checkout
+(run ``signoff-6``): SIGNOFF PASS on the base partition (28 checks), the
+base top (29), the post-ECO partition (29) and the post-ECO top (30). The
+post-ECO levels add, remove, move and resize no cell and keep the base
+layers, pins and outline (frozen check). Flat timing of the whole
+hierarchy passes in both modes at SS and FF on the base (worst hold
++9.0 ps at FF) and on the post-ECO release (the same).
 
 The post-ECO configurations keep the original limits, read the updated
 extraction rules and compare each level with the first release in a

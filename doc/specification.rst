@@ -1900,6 +1900,24 @@ partitions' registers, so the register port's outputs get the widest band.
 The global-route stage repairs setup again after its hold repair, as in
 release 1.1, and then repairs hold once more with a margin of 20 ps.
 
+Register taps of the top
+------------------------
+
+The top's register tree has a tap for each column of partitions and one
+for the strip (integration notes, Insertion). The tree stage balances the
+taps by their mean arrival at SS on its own wire estimate, not pin by pin,
+so two flops on different taps can be clocked tens of picoseconds apart.
+In release 1.2 every module of the top whose clock pins east of the strip
+span no more than one tap pitch (222.8 µm) takes the column tap nearest to
+their mean position. Wider modules (the request path's last column, the
+reset controller and ``u_result_slice3``) and the pins west of the strip's
+edge take the nearest tap pin by pin. With the nearest tap pin by pin for
+every module, a result slice's flops fell on two taps 71 ps apart at FF,
+and its paths from ``out_valid`` to ``out_data`` held 0.3 ps short in flat
+timing. Three slices still span two taps, and the thinnest hold ends of
+the top run between ``g_fwd[2]`` and ``g_result[2]``, which overlap but
+take different taps (run ``tap-1``).
+
 Metal-only ECO
 --------------
 
@@ -1923,21 +1941,22 @@ free spare of that kind nearest to the cell that it serves:
    * - ``me_top``
      - The net of metal-revision bit 0 moves from its low tie to its high
        tie. Four spare gates of one cluster, a NAND2, two NOR2 and an
-       inverter (run ``signoff-5``), form
+       inverter (run ``signoff-6``), form
        ``next = before | (terms & message[15])`` at the D input of
        ``u_rc_decoder.word_data[9]``. Here ``before`` is the bit's next
        value in the base, and the terms are the two load terms that the
        and-or cell of word bit 8 holds beside message bit 14, so
        command-word bit 9 takes bit 15 of a CTU command as bit 8 takes
        bit 14. After the first route the stage reads hold on extracted
-       parasitics, and four spare buffers of two spine clusters go ahead
-       of the register ends whose hold at FF is under 15 ps and whose
-       setup at SS has 100 ps to spare, the result slice's of run
-       ``guard-1`` among them.
+       parasitics, and a free spare buffer goes ahead of each register
+       end whose hold at FF is under 15 ps and whose setup at SS has
+       100 ps to spare. On the base of run ``signoff-6`` the stage's own
+       timing read no end under 15 ps, so none was taken. Sign-off reads
+       two ends of that base at +13.1 and +14.8 ps (run ``tap-1``).
    * - ``me_part``
      - Three spare flops hold the pending, active and header copies of the
        flag. Ten spare gates form their loads and drive bit 18 of the
-       result header (run ``signoff-5``).
+       result header (run ``signoff-6``).
 
 Only the nets that the stage touches are routed again. No cell is added,
 removed or moved, fill included, so the base layers stay as they are.
