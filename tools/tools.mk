@@ -54,13 +54,15 @@ comma := ,
 space := $(subst ,, )
 
 # the benches of level $(1) in the four-state simulator, one run a plusarg in $(me_$(1)_RUNS),
-# with the macros' and the clock gate's models from tb/models; a run passes on BENCH PASS alone
+# with the macros' and the clock gate's models from tb/models, at the period SIM_PERIOD_NS; a run
+# passes on BENCH PASS alone
+SIM_PERIOD_NS ?= 0.909
 define simulate
 rm -rf $(BUILD)/$(1)/sim
 mkdir -p $(BUILD)/$(1)/sim
 status=0; for run in $($(1)_RUNS); do \
 $(SIM) sim --threads 2 --cache $(BUILD)/$(1)/sim/cache $($(1)_RTL) tb/models/*.v $($(1)_BENCH) \
---top $($(1)_BENCH_TOP) +test=$$run +period_ns=0.909 >$(BUILD)/$(1)/sim/$$run.log 2>&1; rc=$$?; \
+--top $($(1)_BENCH_TOP) +test=$$run +period_ns=$(SIM_PERIOD_NS) >$(BUILD)/$(1)/sim/$$run.log 2>&1; rc=$$?; \
 if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/$(1)/sim/$$run.log)" = "BENCH PASS" ]; then echo "pass $(1) $$run"; \
 else echo "FAIL $(1) $$run (exit $$rc)"; tail -n 5 $(BUILD)/$(1)/sim/$$run.log; status=1; fi; done; exit $$status
 endef
