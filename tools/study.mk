@@ -54,3 +54,34 @@ $(STUDY_OUT)/power.tsv: $(STUDY_DB) $(STUDY_OUT)/activity.saif $(STUDY_SPEF) flo
 
 study-power: $(STUDY_OUT)/power.tsv
 	@column -t -s '	' $<
+
+# endpoints under a slack at one level, corner and mode, sorted into the path classes of
+# the first timing read (study/speed-1): SPEED_LEVEL is me_part, me_top or flat, and the
+# netlists and parasitics come from the sign-off runs SPEED_PART_RUN and SPEED_TOP_RUN
+SPEED_OUT ?= $(BUILD)/speed
+SPEED_LEVEL ?= me_part
+SPEED_CORNER ?= SS
+SPEED_MODE ?= func
+SPEED_DELAY ?= max
+SPEED_SLACK ?= 30
+SPEED_PART_RUN ?= $(SIGNOFF_OUT)/me_part
+SPEED_TOP_RUN ?= $(SIGNOFF_OUT)/me_top
+SPEED_PART_VIEWS ?= $(PART_BUILD)/views
+SPEED_SDC_DIR ?= constraints
+SPEED_NAME = $(SPEED_LEVEL)_$(SPEED_CORNER)_$(SPEED_MODE)_$(SPEED_DELAY)
+
+.PHONY: speed-list
+
+speed-list:
+	@mkdir -p $(SPEED_OUT)
+	@LIST_LEVEL=$(SPEED_LEVEL) LIST_CORNER=$(SPEED_CORNER) LIST_DELAY=$(SPEED_DELAY) LIST_SLACK_MAX=$(SPEED_SLACK) \
+		LIST_SDC=$(SPEED_SDC_DIR)/$(if $(filter me_part,$(SPEED_LEVEL)),me_part,me_top).$(SPEED_MODE).sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) LIST_OUT=$(SPEED_OUT)/$(SPEED_NAME).tsv \
+		LIST_NETLIST=$(if $(filter me_part,$(SPEED_LEVEL)),$(SPEED_PART_RUN),$(SPEED_TOP_RUN))/layout/final.v \
+		LIST_SPEF=$(if $(filter me_part,$(SPEED_LEVEL)),$(SPEED_PART_RUN),$(SPEED_TOP_RUN))/parasitics/$(SPEED_CORNER).spef \
+		LIST_PART_NETLIST=$(SPEED_PART_RUN)/layout/final.v LIST_PART_SPEF=$(SPEED_PART_RUN)/parasitics/$(SPEED_CORNER).spef \
+		LIST_PART_LIB=$(SPEED_PART_VIEWS)/me_part_$(SPEED_CORNER).lib $(if $(SPEED_REPORT),LIST_REPORT='$(SPEED_REPORT)') \
+		$(PNR) -threads $(THREADS) -exit scripts/endpoint_list.tcl >$(SPEED_OUT)/$(SPEED_NAME).log 2>&1 \
+		|| { tail -n 20 $(SPEED_OUT)/$(SPEED_NAME).log; exit 1; }
+	@tail -n 1 $(SPEED_OUT)/$(SPEED_NAME).log
+	@python3 study/speed-1/classes.py $(SPEED_LEVEL) $(SPEED_OUT)/$(SPEED_NAME).tsv $(SPEED_SLACK)
