@@ -63,6 +63,7 @@ include tools/tools.mk
 include flow/eco.mk
 include flow/release.mk
 include flow/release12.mk
+include flow/release13.mk
 -include flow/metal_eco.mk
 include flow/netsim.mk
 include tools/study.mk
@@ -141,9 +142,9 @@ clean-synth:
 	rm -rf $(BUILD)/me_part/synth $(BUILD)/me_top/synth $(REAL_BUILD)/me_part/eq
 
 # sign-off
-# make signoff builds and judges the current release, release 1.2 (flow/release12.mk):
-# its base and its metal ECO at both levels. Releases 1.0 and 1.1 keep targets of their
-# own, release10 and release11.
+# make signoff builds and judges the current release, release 1.3 (flow/release13.mk), at
+# both levels with every own check. Releases 1.0, 1.1 and 1.2 keep targets of their own,
+# release10, release11 and release12 (release 1.2's base and its metal ECO).
 #
 # make release10 rebuilds the first release's partition and top to GDS and judges them,
 # then the kit-update ECO of each level, since each top's run needs its partition's to
@@ -272,4 +273,4 @@ release10: signoff-part signoff-top eco-level-part eco-level-top signoff-part-ec
 		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
 		else echo "PASS $$step"; fi; done; exit $$status
 
-signoff: release12
+signoff: release13
