@@ -59,7 +59,8 @@ release13-signoff-top: release13-layout release13-signoff-part
 		--out $(SIGNOFF_OUT)/me_top_release13 $(RECORD))
 
 # the own checks, in the copy and on the runs: flat timing of the hierarchy, the final
-# layouts, scan flushes, the four-state reset, the IR split, no banned cell and the spares
+# layouts, scan flushes, the four-state reset, the IR split, no banned cell, the spares and
+# the clock report
 RELEASE13_FLAT = FLAT_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13 FLAT_PART_RUN=$(RELEASE13_RUNS)/me_part_release13
 RELEASE13_IR = IR_PART_RUN=$(RELEASE13_RUNS)/me_part_release13 IR_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13
 
@@ -70,6 +71,8 @@ release13-checks: release13-signoff-top
 	$(MAKE) release13/scan-flush-part release13/scan-flush-top release13/reset-x-top || status=1; \
 	$(MAKE) release13/ir-split $(RELEASE13_IR) || status=1; \
 	$(MAKE) release13/banned-none release13/check-spares release13/check-spares-selftest || status=1; \
+	$(MAKE) release13/clock-balance release13/clock-balance-selftest $(RELEASE13_FLAT) \
+		CLOCK_VIEW_DIR=$(RELEASE13_BUILD)/me_part/views || status=1; \
 	exit $$status)
 
 # release 1.3 alone: both levels, their sign-off runs, views and own checks, then a summary
