@@ -132,9 +132,9 @@ ci-synth: synth-part synth-top eq-part
 ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest eco-selftest
 
 ci:
-	$(MAKE) model-test model-test-release12
-	$(MAKE) -j 4 function-part function-top function-part-release11 function-part-release12 function-top-release12 \
-		function-part-release12-eco function-top-release12-eco ci-layout sim-part sim-top
+	$(MAKE) model-test model-test-release13
+	$(MAKE) -j 4 function-part function-top function-part-release13 function-top-release13 ci-layout sim-part sim-top \
+		sim-part-release13 sim-top-release13
 
 test: ci
 
@@ -274,3 +274,20 @@ release10: signoff-part signoff-top eco-level-part eco-level-top signoff-part-ec
 		else echo "PASS $$step"; fi; done; exit $$status
 
 signoff: release13
+
+# The benches, mutants and coverage of releases 1.1 and 1.2, whose inputs no longer
+# change, run with their release's target instead of in continuous integration, after
+# its sign-off runs.
+.PHONY: release11-function release12-function
+
+release11-function: | release11-checks
+	$(call keep_status,function_release11,$(MAKE) function-part-release11)
+
+release12-function: | release12-eco-checks
+	$(call keep_status,function_release12,$(MAKE) model-test-release12 && $(MAKE) function-part-release12 \
+		function-top-release12 function-part-release12-eco function-top-release12-eco)
+
+release11: release11-function
+release12: release12-function
+RELEASE11_STEPS += function_release11
+RELEASE12_STEPS += function_release12
