@@ -1,0 +1,96 @@
+Top clock plan at 833 ps
+========================
+
+Release 1.3's top must bring its register taps, the register port's clock
+gate and the partitions' registers to one mean arrival on the routed
+layout, within 10 ps at SS and FF in both modes, so that the port budgets
+mean the same in the top's own timing and in flat timing of the
+hierarchy. The project's clock report (``scripts/clock_balance.tcl``)
+measures each group's mean flat, from the sign-off command's netlists and
+parasitics, against the mean over all registers. The layouts below were
+built on release 1.3's first partition (run ``ir-2``, first row) unless
+named, and read by the sign-off command's ``slack`` and ``clocks`` checks,
+flat timing and the clock report.
+
+Release 1.2's layout at 833 ps (run ``speed-1``) had the strip's tap
+20.1 ps, column 0's 12.9 ps and the gate 17.6 ps early at SS. In release 1.2
+the tree stage balances the taps on its own wire estimate, and the guard
+bands made up the rest.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 25 25
+
+   * - layout
+     - change
+     - clock report, worst group
+     - sign-off and flat timing
+   * - a
+     - guard bands removed; slices on one tap; tap balance at the
+       global-route stage on its estimate
+     - column 1 -57.9 ps at SS, -42.6 ps at FF
+     - hold -9.0 ps at FF on ``rc_data`` (17 ends)
+   * - b
+     - balance moved after detailed routing, on extracted parasitics, with
+       one kind of delay cell
+     - columns 1 and 3 -18 ps at FF (stage's own figures)
+     - not run
+   * - c
+     - two kinds of delay cell and the tap buffer's Vt, three rounds
+     - column 2 +12.1 ps at SS; FF within 7.5 ps
+     - both pass; hold +5.7 ps
+   * - d
+     - later rounds one change a group; the tree's first buffer's Vt
+     - **within 8.5 ps at SS and 5.1 ps at FF**
+     - slack passes (hold +4.8 ps); flat -2.0 ps setup at SS and -1.0 ps
+       hold at FF on inputs
+   * - e
+     - request stages fenced by column; input guard bands of 5 ps setup
+       and 6 ps hold
+     - column 3 +18.3 ps at SS (stage's own figure +11.1 ps)
+     - hold -3.8 ps at FF, a scan path from ``g_fwd[2]`` to ``g_result[2]``
+
+Causes
+------
+
+The global-route estimate reads the column taps' trees about 40 ps later
+than extraction does, so layout a took delay out where none was to spare.
+Balancing on extracted parasitics after detailed routing (a stage of its
+own, ``flow/me_top/balance.tcl``) removes that error. Each round measures
+every group at SS and FF, tries one more delay cell of each kind ahead of
+the group's tap and the other Vts of the tap buffer and of the first
+buffer behind it, picks the changes that bring the group nearest the mean
+at both corners, and routes the changed nets again. Delay cells scale by
+1.6 to 1.9 from FF to SS with their kind and Vt, while the partitions'
+insertion, with more wire in it, scales by about 1.5. One kind of cell
+can therefore set a group right at one corner only, and two kinds and the
+Vt of the tap's buffers are needed to place it at both.
+
+Layout e's own figure for column 3 was 7 ps better than the clock report's.
+Sign-off extracts with the kit's via resistance (17.2 ohm a cut from V1 to
+V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm above), which the
+technology LEF does not carry, while the layout tool's extraction read
+the cuts at zero. Since the column taps' trees climb to M5 and back at
+every buffer, their arrivals read up to 30 ps earlier at SS in the flow
+than at sign-off. The final stage, the views and the balance stage now set
+the cuts' resistance from the platform's via values before extraction.
+
+The slices' hold end of layout e crosses from column 1's tap to column
+2's. Its hold read about 10 ps higher in the stage's repair than at
+sign-off, so the balance stage repairs hold with the 20 ps margin of the
+global-route stage's last pass.
+
+Guard bands
+-----------
+
+The inputs keep guard bands measured on layout d: sign-off's mean arrival
+of the top counts the lockup latches, which the layout tool's leaves out,
+and read the inputs' hold 5.3 ps lower at FF than the flow did, and flat
+timing read them 2.0 ps short of setup at SS. The repair therefore adds
+5 ps to the inputs' maximum delays and 6 ps to their hold. The outputs
+and the register port keep none. Release 1.2 had 15 ps of hold on every
+input, 75 ps of setup on the streams and 20 ps on rate control, 15 ps of
+hold on the outputs and 90 ps on the register port's outputs.
