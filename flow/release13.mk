@@ -59,8 +59,8 @@ release13-signoff-top: release13-layout release13-signoff-part
 		--out $(SIGNOFF_OUT)/me_top_release13 $(RECORD))
 
 # the own checks, in the copy and on the runs: flat timing of the hierarchy, the final
-# layouts, scan flushes, the four-state reset, the IR split, no banned cell, the spares and
-# the clock report
+# layouts, scan flushes, the four-state reset, the IR split, no banned cell, the spares,
+# the clock report and both abstracts against release 1.2's
 RELEASE13_FLAT = FLAT_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13 FLAT_PART_RUN=$(RELEASE13_RUNS)/me_part_release13
 RELEASE13_IR = IR_PART_RUN=$(RELEASE13_RUNS)/me_part_release13 IR_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13
 
@@ -73,6 +73,7 @@ release13-checks: release13-signoff-top
 	$(MAKE) release13/banned-none release13/check-spares release13/check-spares-selftest || status=1; \
 	$(MAKE) release13/clock-balance release13/clock-balance-selftest $(RELEASE13_FLAT) \
 		CLOCK_VIEW_DIR=$(RELEASE13_BUILD)/me_part/views || status=1; \
+	$(MAKE) release13/abstract-pins release13/abstract-pins-selftest || status=1; \
 	exit $$status)
 
 # release 1.3 alone: both levels, their sign-off runs, views and own checks, then a summary
@@ -180,3 +181,21 @@ sim-part-release13: release13-source
 sim-top-release13: release13-source
 	$(MAKE) -C $(RELEASE13_SOURCE) sim-top SIM_PERIOD_NS=$(RELEASE13_SIM_PERIOD_NS) \
 		me_top_BENCH="tb/me_release_pkg.sv $(me_top_BENCH)" me_top_RUNS="$(call release13_runs,me_top)"
+
+# abstracts against release 1.2's
+# Both levels must keep release 1.2's outline and every pin shape, so that the speed grade
+# drops into its place. The tables come from release 1.2's signed-off abstracts, written by
+# scripts/abstract_pins.py. The comparison must fail on a table with one pin moved.
+.PHONY: abstract-pins abstract-pins-selftest
+
+abstract-pins: $(PART_BUILD)/views/me_part.lef $(TOP_BUILD)/views/me_top.lef
+	@status=0; \
+	python3 scripts/abstract_pins.py compare $(PART_BUILD)/views/me_part.lef tests/cases/abstract/me_part_release12.txt || status=1; \
+	python3 scripts/abstract_pins.py compare $(TOP_BUILD)/views/me_top.lef tests/cases/abstract/me_top_release12.txt || status=1; \
+	exit $$status
+
+abstract-pins-selftest: $(PART_BUILD)/views/me_part.lef
+	@if python3 scripts/abstract_pins.py compare $(PART_BUILD)/views/me_part.lef tests/cases/checks/abstract_pins_moved.txt \
+		>$(BUILD)/abstract_pins_selftest.log 2>&1; then echo "abstract pins passed a moved pin"; exit 1; \
+	elif grep -q '^FAIL abstract_pins:' $(BUILD)/abstract_pins_selftest.log; then echo "abstract pins fail on a moved pin"; \
+	else echo "abstract pins broke on a moved pin"; cat $(BUILD)/abstract_pins_selftest.log; exit 1; fi
