@@ -60,7 +60,7 @@ release13-signoff-top: release13-layout release13-signoff-part
 
 # the own checks, in the copy and on the runs: flat timing of the hierarchy, the final
 # layouts, scan flushes, the four-state reset, the IR split, no banned cell, the spares,
-# the clock report and both abstracts against release 1.2's
+# the clock report, both abstracts against release 1.2's and the request path's registers
 RELEASE13_FLAT = FLAT_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13 FLAT_PART_RUN=$(RELEASE13_RUNS)/me_part_release13
 RELEASE13_IR = IR_PART_RUN=$(RELEASE13_RUNS)/me_part_release13 IR_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13
 
@@ -74,6 +74,7 @@ release13-checks: release13-signoff-top
 	$(MAKE) release13/clock-balance release13/clock-balance-selftest $(RELEASE13_FLAT) \
 		CLOCK_VIEW_DIR=$(RELEASE13_BUILD)/me_part/views || status=1; \
 	$(MAKE) release13/abstract-pins release13/abstract-pins-selftest || status=1; \
+	$(MAKE) release13/request-path release13/request-path-selftest || status=1; \
 	exit $$status)
 
 # release 1.3 alone: both levels, their sign-off runs, views and own checks, then a summary
@@ -199,3 +200,17 @@ abstract-pins-selftest: $(PART_BUILD)/views/me_part.lef
 		>$(BUILD)/abstract_pins_selftest.log 2>&1; then echo "abstract pins passed a moved pin"; exit 1; \
 	elif grep -q '^FAIL abstract_pins:' $(BUILD)/abstract_pins_selftest.log; then echo "abstract pins fail on a moved pin"; \
 	else echo "abstract pins broke on a moved pin"; cat $(BUILD)/abstract_pins_selftest.log; exit 1; fi
+
+# request path
+# No two successive request-path registers may stand further apart than a column pitch.
+# The check must fail on release 1.2's placement of them.
+.PHONY: request-path request-path-selftest
+
+request-path: $(TOP_BUILD)/final/me_top.def
+	@python3 scripts/request_path.py $<
+
+request-path-selftest:
+	@if python3 scripts/request_path.py tests/cases/checks/request_path.def >$(BUILD)/request_path_selftest.log 2>&1; then \
+		echo "request path passed release 1.2's placement"; exit 1; \
+	elif grep -q '^FAIL request_path:' $(BUILD)/request_path_selftest.log; then echo "request path fails on release 1.2's placement"; \
+	else echo "request path broke on release 1.2's placement"; cat $(BUILD)/request_path_selftest.log; exit 1; fi
