@@ -78,12 +78,12 @@ proc balance_driver_pin {group} {
 # Mean arrival of each group at each corner, and the mean over every register of the
 # hierarchy, which the port budgets count from in flat timing. Returns a dict of
 # corner -> {reference value, group -> mean}.
-proc balance_measure {groups corners part_libs part_registers slew} {
+proc balance_measure {groups corners part_means part_registers} {
   set block [ord::get_db_block]
   set result {}
   foreach corner $corners {
     set means [clock_group_latency $groups $corner]
-    set insertion [liberty_insertion_delay [lindex [dict get $part_libs $corner] 0] clk $slew]
+    set insertion [dict get $part_means $corner]
     set sum 0.0
     set count 0
     dict for {group mean} $means {
@@ -314,6 +314,24 @@ proc balance_adjust {measured corners prefix {fine 0}} {
   return $changed
 }
 
+# the partition's mean clock arrival at its registers behind its clock pin, at each corner,
+# as its final stage wrote it
+proc balance_part_means {file corners} {
+  set stream [open $file]
+  set means {}
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line corner mean count
+    dict set means $corner $mean
+  }
+  close $stream
+  foreach corner $corners {
+    if {![dict exists $means $corner]} {
+      error "$file gives no mean at $corner"
+    }
+  }
+  return $means
+}
+
 # registers inside one partition, counted in its netlist view
 proc balance_part_registers {netlist} {
   set stream [open $netlist]
@@ -384,8 +402,7 @@ proc balance_unroute {start_nets} {
   return $count
 }
 
-proc balance_extract {rules spef} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  read_spef $spef
+proc balance_extract {spef} {
+  global platform_dir part_views
+  open_extract $platform_dir [list $part_views/me_part.lef] $spef
 }

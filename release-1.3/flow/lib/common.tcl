@@ -204,9 +204,11 @@ proc report_corner_slack {corners} {
   report_tns -digits 1
 }
 
-# Extraction reads each cut's resistance from the database, where the technology LEF
-# leaves it at zero, so the platform's via values (kilohms) are set there first. Without
-# them the top's routed clock arrivals read up to 30 ps earlier at SS than sign-off's.
+# Parasitics of the current block, extracted by the open tool in a session of its own,
+# with each cut's resistance set from the platform's via values, as sign-off extracts.
+# The layout tool's own extraction read the top's clock arrivals at the partitions' pins
+# 65 ps earlier at SS than sign-off did (run top-4), so its figures could not steer the
+# top's tap balance or the partition's timing views.
 proc via_values {file} {
   set stream [open $file]
   set text [read $stream]
@@ -222,12 +224,34 @@ proc via_values {file} {
   return $values
 }
 
-proc set_cut_resistance {platform_dir} {
+proc open_extract {platform_dir extra_lefs spef} {
+  set base [file rootname $spef]
+  write_def $base.def
   set values [via_values $platform_dir/setRC.tcl]
   if {[dict size $values] == 0} {
     error "no via resistance in $platform_dir/setRC.tcl"
   }
-  dict for {layer kilohms} $values {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  set stream [open $base.tcl w]
+  puts $stream "read_lef $platform_dir/lef/asap7_tech_1x_201209.lef"
+  foreach vt {R L SL} {
+    puts $stream "read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
   }
+  foreach lef $extra_lefs {
+    puts $stream "read_lef $lef"
+  }
+  puts $stream "read_def $base.def"
+  dict for {layer kilohms} $values {
+    puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$kilohms * 1000.0}]"
+  }
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $stream "write_spef $spef"
+  close $stream
+  file delete $spef
+  if {[catch {exec [flow_setting OPENROAD openroad] -no_splash -exit $base.tcl >& $base.log} message]
+      || ![file exists $spef]} {
+    error "extraction of $base.def failed, see $base.log"
+  }
+  file delete $base.def
+  read_spef $spef
 }

@@ -24,14 +24,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # on extracted parasitics, to the mean arrival over all registers of the hierarchy at SS
 # and FF. Each round adds or takes out delay cells ahead of the groups' taps and routes
 # the changed nets again.
-set rules $platform_dir/rcx_patterns.rules
 set part_registers [balance_part_registers $part_views/me_part.v]
+set part_means [balance_part_means $part_views/me_part.clock_mean $corners]
 set tap_groups [balance_groups]
-set_cut_resistance $platform_dir
-balance_extract $rules $stage_dir/$design.spef
+balance_extract $stage_dir/$design.spef
 
 proc balance_round {name edit} {
-  global block stage_dir design rules
+  global block stage_dir design
   set start_cells {}
   foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [balance_cell_state $inst]
@@ -46,13 +45,13 @@ proc balance_round {name edit} {
   if {$unrouted > 0} {
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}[tool_args detailed_route]
   }
-  balance_extract $rules $stage_dir/$design.spef
+  balance_extract $stage_dir/$design.spef
   return $changed
 }
 
 remove_fillers
 for {set round 0} {$round < 4} {incr round} {
-  set measured [balance_measure $tap_groups $corners $part_libs $part_registers $partition_clock_slew]
+  set measured [balance_measure $tap_groups $corners $part_means $part_registers]
   puts "tap balance round $round"
   balance_report $measured $corners
   set changed [balance_round "tap balance round $round" \
@@ -62,17 +61,26 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "tap balance"
-balance_report [balance_measure $tap_groups $corners $part_libs $part_registers $partition_clock_slew] $corners
+balance_report [balance_measure $tap_groups $corners $part_means $part_registers] $corners
 report_corner_slack $corners
 
 # timing on the balanced clocks
 # Setup and hold were repaired at global route against the estimated arrivals, so both
-# are repaired again here on the extracted parasitics.
+# are repaired again here on the extracted parasitics. Sign-off read hold between two
+# column taps 16 ps lower than this stage did (run top-4), so register paths get a wider
+# margin, while the inputs keep their guard band and the usual margin: their hold
+# buffers cost the rate-control inputs their setup at SS.
+set ::port_hold_guard [expr {$input_hold_guard + $hold_margin - $balance_hold_margin}]
+read_constraints $sdc_file $stage_dir/constraints_repair.log
+set_propagated_clock [all_clocks]
 balance_round "repair" {
   repair_timing -setup
-  repair_timing -hold -hold_margin $final_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_padding_args
+  repair_timing -hold -hold_margin $balance_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_padding_args
   repair_timing -setup
 }
+set ::port_hold_guard $input_hold_guard
+read_constraints $sdc_file $stage_dir/constraints_guard.log
+set_propagated_clock [all_clocks]
 report_corner_slack $corners
 report_tns -min -digits 1
 check_antennas -report_file $stage_dir/antenna.rpt

@@ -5,15 +5,15 @@ set stage_dir $build_dir/final
 file mkdir $stage_dir
 read_db $build_dir/fill/$design.odb
 set ::clock_tree_built 1
+# The settings of the repair's guard bands share two of the constraints' names, and the
+# final timing and the views are read without any guard band.
+unset -nocomplain ::rate_control_setup_guard ::register_output_hold_guard
 read_constraints $sdc_file $stage_dir/constraints.log
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # extracted timing at both corners
-set_cut_resistance $platform_dir
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+open_extract $platform_dir [list $part_views/me_part.lef] $stage_dir/$design.spef
 report_corner_slack $corners
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
