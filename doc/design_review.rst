@@ -760,6 +760,7 @@ proved every register of the patched netlist against the spare flops on
 the ungated clock with their hold multiplexers on the clock gates'
 enables.
 
+
 Review of the top's register taps
 =================================
 
@@ -857,3 +858,83 @@ sit east of the strip keep the nearest tap. Hold in shift mode equals that
 of the functional mode at the top (+13.1 ps at FF). Every setup path
 between two taps has at least +161 ps at SS. The record's slacks, the
 4,419 hold buffers, 21,915 cells and 3,285 µm² match the build.
+
+Review of the release 1.3 plan
+==============================
+
+One reader, given the requirements and the plan, worked cases through the
+plan's section on release 1.3 (a 1.2 GHz speed grade in release 1.2's
+outlines). The plan was corrected for each finding that holds, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - ``reg_phase`` read as a core flop under ``rst_n``
+     - With ``rst_n`` low and ``axil_aresetn`` high the register port keeps
+       working. A phase held at its reset value would leave the master
+       without register-clock edges, and a write handshake could be seen
+       at a non-register edge and lost.
+     - Serious as read, not in the design
+     - None in the design. ``reg_phase`` is the divider's own state, set
+       by the divider's hold and cleared by no reset, and is high while
+       both resets hold the gate open. The plan's clock section says so.
+     - Locked top bench runs ``test=reset_core`` and ``test=reset_phase``
+       (accesses during and in the first cycle after a core reset), run at
+       833 ps in release 1.3's bench and simulator runs
+   * - 50
+     - Top drop at 1.2 GHz
+     - The bumps stay where they are while the top's current rises about
+       9% with added leakage. Near the top's 2.0% share the sum of both
+       levels would pass 3%.
+     - Serious as read
+     - The top's analysis is run again at release 1.3's power, inside
+       2.0% with the bumps in place.
+     - Release 1.3 sign-off IR check at both levels and the own IR split
+   * - 51
+     - No area budget for timing fixes in a kept outline
+     - From 54.5% to 56% the cell area can grow about 2.7%, which a few
+       hundred pipeline bits or one round of upsizing use, while SLVT
+       costs no area. The early-termination loop takes eight of its nine
+       cycles.
+     - Minor
+     - SLVT first, within the leakage that the drop and the hold repair
+       carry. At most one stage in the early-termination loop, shown by a
+       check. Release 1.3 adds no register: its partition closes with SLVT
+       at 4.6% of the cells and utilization at 53.63%.
+     - Own utilization and Vt checks; the loop check of the partition's
+       simulator runs (eight cycles, fails beyond nine); runs ``speed-1``
+       and ``ir-2``
+   * - 52
+     - Register port loss understated
+     - Timed on ``clk_reg``, whose period falls from 1,818 to 1,666 ps,
+       the inside budget falls from 878 to 726 ps, a loss of 152 ps.
+     - Minor
+     - The register port's paths are read with the 152 ps loss.
+     - Run ``speed-1`` (+308.9 ps at SS on release 1.2's layout);
+       release 1.3 sign-off port budgets
+   * - 53
+     - Throughput figure rounded low
+     - 273,900 (251,000 x 909 / 833) is below eight partitions at 35,000
+       cycles of 833 ps, 274,400.
+     - Minor
+     - Locked goal of 274,400 CTUs per second at eight columns.
+     - Top bench ``test=workload`` at 833 ps in release 1.3's sign-off
+   * - 54
+     - The folded-in ECO change and the new ``REVISION`` tested by nothing
+     - The locked cases never set command bit 15 nor read 0x044, and
+       release 1.2's copies expect minor number 2.
+     - Minor
+     - Copies of release 1.2's post-ECO benches run on release 1.3 and
+       expect ``REVISION`` 1.3.0.
+     - Release 1.3 bench runs ``test=last_in_band``,
+       ``test=reset_last_in_band`` and ``test=revision`` of both levels,
+       with their mutants and coverage, in continuous integration

@@ -2010,6 +2010,133 @@ A band of one CTU has both flags set. The top passes the header up the
 result chain unchanged and writes only the partition number in bits
 [127:125], so the flag reaches ``md_`` as the partition sent it.
 
+Release 1.3
+===========
+
+Release 1.3 is a speed grade of the block at 1.2 GHz that drops into the
+place of release 1.2 on the chip. It keeps release 1.2's partition
+outline, die, pin positions and bumps, so that the chip's floorplan and
+its routing to the block do not change. Its RTL is release 1.2's with the
+metal ECO's change taken in: command bit 15 is carried in bit 9 of the
+command word and sets bit 18 of the result header of the CTU's column (see
+Last CTU of a band). ``REVISION`` reads major 1, minor 3 and metal
+revision 0 from the same tie-cell pairs, and the spare cells of release
+1.2 stay in the same grid, all free. It is built on the updated kit from a
+copy of release 1.2's patched sources with release 1.3's own files over
+them, in a build folder of its own. Releases 1.0 to 1.2 keep their RTL,
+scripts and sign-off configurations.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` at SS
+     - 909 ps
+     - 833 ps
+   * - ``clk_reg`` (``clk`` divided by two)
+     - 1,818 ps
+     - 1,666 ps
+   * - scan shift
+     - 10 ns
+     - 10 ns
+
+The uncertainty (30 ps setup, 8 ps hold) and the derates are those of
+release 1.0. The top's port budgets stay the requirements' absolute
+figures (320 ps on the streams, 450 ps on rate control, 410 ps on the
+results and ``reg_phase``, 910 ps on the register port), since the units
+outside do not become faster with this block. Each core-clock port path
+keeps 76 ps less inside the block, and the register port 152 ps less
+(726 ps of its 1,666 ps). The partition's own port budgets stay 40% of the
+period, 333 ps.
+
+The cycle limits are unchanged: at most 35,000 cycles per CTU at eight
+columns, the early-termination loop within nine cycles, and the
+running-best compare and select in one cycle. The cycle counts of release
+1.2 stand, so eight partitions carry at least 274,400 CTUs per second at
+833 ps. The top bench's workload run carries 392,710 CTUs per second at
+six columns, 523,613 scaled to eight.
+
+Timing at 833 ps
+----------------
+
+Release 1.2's layouts timed at 833 ps (run ``speed-1``) missed in three
+partition classes (the SAD column sums by up to 29.1 ps, the cost unit by
+22.8 ps, the sequencer's fan-out into the columns by 13.5 ps), all of them
+deep adder logic in RVT, and at the top's rate-control and stream inputs
+by up to 39.3 ps, 62.0 ps in flat timing. The SRAM reads, the shifter's
+fan-out, the tracker loop, the spine slices, the request path and the
+register port passed. No report line calls for an RTL change. The
+partition's misses are closed by the layout's repair at 833 ps, which
+takes SLVT cells where the paths are short (4.6% of the cells, against 7%
+in release 1.1 and the 35% allowed), and the top's by its clock plan
+below. The early-termination loop still registers the accumulated SAD
+eight cycles after the bank address. The simulator runs of release 1.3's
+partition bench measure it on every fine search and fail beyond nine.
+
+Partition floorplan and grid
+----------------------------
+
+The floorplan takes release 1.2's outline (213.354 x 142.560 µm), logic
+column (31.104 µm) and 90 spare clusters as given, rather than from the
+cell area, which synthesis at 833 ps raises by 1.1%. The macros, pins,
+channels and spare grid then fall where release 1.2 has them.
+
+Each of the 128 write-data drivers (``INVx13``, one to a bit of the
+windows' write data across all nine 256x128 SRAMs) keeps 12 sites free on
+either side at legalization. Left to the placer, 32 of them stood in a box
+of 14 by 8 µm, and the partition's drop at 1.2 GHz read 1.49% against its
+1.0% share (run ``ir-2``). The logic column also gets a VDD strap on M5 at
+15.0 µm from its west edge, between the pair pattern's straps at 9.36 and
+20.72 µm, where the drivers at the column's north end gather.
+
+Top clock plan
+--------------
+
+The top's register taps, the register port's gate and the columns of
+partitions are balanced to one mean arrival on the routed layout, the
+mean over every register of the hierarchy, within 10 ps at SS and FF in
+both modes. A stage after detailed routing (``flow/me_top/balance.tcl``)
+extracts the routed database, measures each group's mean at SS and FF
+(the partitions' registers as their clock pins' arrival and the timing
+view's insertion delay), and adds or takes out delay cells of two kinds
+(``BUFx2_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_SL``) ahead of each group's
+tap and sets the Vt of the tap's buffer and of the first buffer behind it.
+The two kinds scale differently from FF to SS, so a group can be brought
+near the mean at both corners. It routes the changed nets again and
+repeats, then repairs setup and hold on the extracted parasitics. The
+project's clock report measures the groups flat on the sign-off command's
+parasitics and fails beyond 10 ps.
+
+The balance stage, the top's final stage and the partition's final stage,
+whose parasitics make the partition's timing views, extract with the
+open tool in a session of its own, with each cut's resistance set from
+the platform's via values, as sign-off extracts. The layout tool's own
+extraction put the clock at the partitions' pins 65 ps earlier at SS than
+sign-off did (run ``top-4``).
+
+Each spine slice is clocked from one tap, the column tap nearest its
+flops' mean position, those west of the strip's edge included. Each
+request stage is fenced in two rows of the spine at the west end of the
+column that it stands in, stage i a step of 8 µm east of stage i - 1 of the
+same column, so that the wire from one stage to the next, one column west,
+is shorter than the column pitch (222.8 µm). The request stages are
+clocked from the tap of that column.
+
+The inputs keep small guard bands in the repair, measured on the balanced
+layout (run ``top-4``): 5 ps added to their maximum delays and 6 ps to
+their hold. The outputs and the register port keep none. The balance
+stage repairs hold with a margin of 24 ps on register paths, since
+sign-off read hold between two column taps 16 ps lower than the stage,
+and of 10 ps on the inputs, whose hold buffers cost the rate-control
+inputs their setup.
+
+
 Sizes
 =====
 

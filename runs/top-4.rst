@@ -52,6 +52,17 @@ Layouts
        and 6 ps hold
      - column 3 +18.3 ps at SS (stage's own figure +11.1 ps)
      - hold -3.8 ps at FF, a scan path from ``g_fwd[2]`` to ``g_result[2]``
+   * - f
+     - release 1.3's partition with the drop fixed (run ``ir-2``); cuts'
+       resistance in the layout tool's extraction; hold margin 20 ps in
+       the balance stage's repair
+     - not run
+     - setup -0.6 ps at SS on ``rc_data[1]`` behind seven hold buffers
+   * - g
+     - hold margin 10 ps in the balance stage's repair
+     - column 1 +11.2 ps at SS, column 2 -12.5 ps at FF; partitions'
+       columns 19 ps apart
+     - setup passes; hold -6.2 ps at FF on slice scan paths (11 ends)
 
 Causes
 ------
@@ -72,16 +83,24 @@ Vt of the tap's buffers are needed to place it at both.
 Layout e's own figure for column 3 was 7 ps better than the clock report's.
 Sign-off extracts with the kit's via resistance (17.2 ohm a cut from V1 to
 V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm above), which the
-technology LEF does not carry, while the layout tool's extraction read
-the cuts at zero. Since the column taps' trees climb to M5 and back at
-every buffer, their arrivals read up to 30 ps earlier at SS in the flow
-than at sign-off. The final stage, the views and the balance stage now set
-the cuts' resistance from the platform's via values before extraction.
+technology LEF does not carry. Setting the cuts' resistance before the
+layout tool's extraction (layouts f and g) was not enough: on layout g
+the layout tool's extraction still put the clock at the partitions' pins
+65 ps earlier at SS than sign-off's did (411.6 against 477.1 ps at
+``u_part0``, midway 439.5 against 508.5 ps), and the groups that the stage
+had balanced within 10 ps read up to 19 ps apart in the clock report. The
+open tool's extraction with the same via values gives sign-off's figures
+(477.2 ps). The balance stage, the top's final stage and the partition's
+final stage, whose parasitics make its timing views, now extract with the
+open tool in a session of their own.
 
-The slices' hold end of layout e crosses from column 1's tap to column
-2's. Its hold read about 10 ps higher in the stage's repair than at
-sign-off, so the balance stage repairs hold with the 20 ps margin of the
-global-route stage's last pass.
+Between two column taps, the slices' scan paths held 16 ps lower at
+sign-off than in the stage's repair (layout g, -6.2 ps at FF from
+``g_result[2]`` to ``g_fwd[2]``), and a hold margin of 20 ps for every end
+(layout f) gave the rate-control inputs so many hold buffers that they
+missed setup by 0.6 ps. The balance stage therefore repairs hold with a
+margin of 24 ps, and lowers the inputs' guard band by the difference, so
+that the inputs keep 6 ps of guard and the usual 10 ps of margin.
 
 Guard bands
 -----------
