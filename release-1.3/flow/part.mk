@@ -54,7 +54,7 @@ $(PART_BUILD)/final/inputs.sha256: $(PART_BUILD)/route/me_part.odb $(PART_SDC) $
 	$(call stamp,$(PART_BUILD)/route/inputs.sha256 $(PART_SDC) $(PART_FLOW) flow/me_part/final.tcl)
 
 $(PART_BUILD)/final/me_part.odb $(PART_BUILD)/final/me_part.def $(PART_BUILD)/final/me_part.v \
-		$(PART_BUILD)/final/me_part.spef $(PART_BUILD)/final/me_part.clock_mean &: $(PART_BUILD)/final/inputs.sha256
+		$(PART_BUILD)/final/me_part.spef &: $(PART_BUILD)/final/inputs.sha256
 	$(call run_stage,me_part,final,$(PART_ENV))
 	@grep -h "^final corner\|^worst slack\|^tns\|^Design area" $(@D)/final.log
 
@@ -88,7 +88,7 @@ $(PART_BUILD)/views/me_part.%.sdc: constraints/me_part.%.sdc
 	cp $< $@
 
 views-part: $(PART_BUILD)/views/me_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_BUILD)/views/me_part_$(corner).lib) \
-	$(foreach kind,v spef gds clock_mean,$(PART_BUILD)/views/me_part.$(kind)) \
+	$(foreach kind,v spef gds,$(PART_BUILD)/views/me_part.$(kind)) \
 	$(foreach mode,$(PART_VIEW_MODES),$(PART_BUILD)/views/me_part.$(mode).sdc)
 
 gds-part: $(PART_BUILD)/final/me_part.gds

@@ -6,7 +6,7 @@ TOP_FLOW := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/c
 
 # the partition's abstract and timing views
 PART_VIEWS ?= $(PART_BUILD)/views
-PART_VIEW_FILES = $(wildcard $(PART_VIEWS)/me_part.lef $(PART_VIEWS)/me_part_*.lib $(PART_VIEWS)/me_part.clock_mean)
+PART_VIEW_FILES = $(wildcard $(PART_VIEWS)/me_part.lef $(PART_VIEWS)/me_part_*.lib $(PART_VIEWS)/me_part_*.clock_mean)
 TOP_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP_BUILD) \
 	PART_VIEWS=$(PART_VIEWS)
 

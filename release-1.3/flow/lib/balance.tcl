@@ -315,19 +315,17 @@ proc balance_adjust {measured corners prefix {fine 0}} {
 }
 
 # the partition's mean clock arrival at its registers behind its clock pin, at each corner,
-# as its final stage wrote it
-proc balance_part_means {file corners} {
-  set stream [open $file]
+# as its views stage wrote it
+proc balance_part_means {views corners} {
   set means {}
-  foreach line [split [string trim [read $stream]] \n] {
-    lassign $line corner mean count
-    dict set means $corner $mean
-  }
-  close $stream
   foreach corner $corners {
-    if {![dict exists $means $corner]} {
-      error "$file gives no mean at $corner"
+    set stream [open $views/me_part_$corner.clock_mean]
+    lassign [string trim [read $stream]] name mean count
+    close $stream
+    if {$name ne $corner || ![string is double -strict $mean]} {
+      error "$views/me_part_$corner.clock_mean gives no mean at $corner"
     }
+    dict set means $corner $mean
   }
   return $means
 }

@@ -13,26 +13,6 @@ source $platform_dir/setRC.tcl
 open_extract $platform_dir [lmap macro $sram_masters {string cat $platform_dir/lef/ $macro .lef}] $stage_dir/$design.spef
 report_corner_slack $corners
 
-# mean clock arrival at the registers behind the clock pin, for the top's tap balance
-# The views' insertion delay spans the earliest to the latest register, and its middle lay
-# 6 ps from the registers' mean at SS (run top-4).
-set stream [open $stage_dir/$design.clock_mean w]
-foreach corner $corners {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_ports clk]]
-  regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
-  set port [expr {($early + $late) / 2}]
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2 - $port}]
-      incr count
-    }
-  }
-  puts $stream [format "%s %.3f %d" $corner [expr {$sum / $count}] $count]
-}
-close $stream
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $stage_dir/timing.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $stage_dir/hold.rpt

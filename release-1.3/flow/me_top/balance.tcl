@@ -25,7 +25,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and FF. Each round adds or takes out delay cells ahead of the groups' taps and routes
 # the changed nets again.
 set part_registers [balance_part_registers $part_views/me_part.v]
-set part_means [balance_part_means $part_views/me_part.clock_mean $corners]
+set part_means [balance_part_means $part_views $corners]
 set tap_groups [balance_groups]
 balance_extract $stage_dir/$design.spef
 
