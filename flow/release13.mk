@@ -60,7 +60,8 @@ release13-signoff-top: release13-layout release13-signoff-part
 
 # the own checks, in the copy and on the runs: flat timing of the hierarchy, the final
 # layouts, scan flushes, the four-state reset, the IR split, no banned cell, the spares,
-# the clock report, both abstracts against release 1.2's and the request path's registers
+# the clock report, both abstracts and spare grids against release 1.2's and the request
+# path's registers
 RELEASE13_FLAT = FLAT_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13 FLAT_PART_RUN=$(RELEASE13_RUNS)/me_part_release13
 RELEASE13_IR = IR_PART_RUN=$(RELEASE13_RUNS)/me_part_release13 IR_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13
 
@@ -75,6 +76,7 @@ release13-checks: release13-signoff-top
 		CLOCK_VIEW_DIR=$(RELEASE13_BUILD)/me_part/views || status=1; \
 	$(MAKE) release13/abstract-pins release13/abstract-pins-selftest || status=1; \
 	$(MAKE) release13/request-path release13/request-path-selftest || status=1; \
+	$(MAKE) release13/spare-places release13/spare-places-selftest || status=1; \
 	exit $$status)
 
 # release 1.3 alone: both levels, their sign-off runs, views and own checks, then a summary
@@ -214,3 +216,21 @@ request-path-selftest:
 		echo "request path passed release 1.2's placement"; exit 1; \
 	elif grep -q '^FAIL request_path:' $(BUILD)/request_path_selftest.log; then echo "request path fails on release 1.2's placement"; \
 	else echo "request path broke on release 1.2's placement"; cat $(BUILD)/request_path_selftest.log; exit 1; fi
+
+# spare cells against release 1.2's
+# Every spare cell of both levels must stand where release 1.2 has it, of the same kind and
+# orientation. The tables come from release 1.2's signed-off layouts, written by
+# scripts/spare_places.py. The comparison must fail on a table with one spare moved.
+.PHONY: spare-places spare-places-selftest
+
+spare-places: $(PART_BUILD)/final/me_part.def $(TOP_BUILD)/final/me_top.def
+	@status=0; \
+	python3 scripts/spare_places.py compare $(PART_BUILD)/final/me_part.def tests/cases/abstract/me_part_release12_spares.txt || status=1; \
+	python3 scripts/spare_places.py compare $(TOP_BUILD)/final/me_top.def tests/cases/abstract/me_top_release12_spares.txt || status=1; \
+	exit $$status
+
+spare-places-selftest: $(PART_BUILD)/final/me_part.def
+	@if python3 scripts/spare_places.py compare $(PART_BUILD)/final/me_part.def tests/cases/checks/spare_places_moved.txt \
+		>$(BUILD)/spare_places_selftest.log 2>&1; then echo "spare places passed a moved spare"; exit 1; \
+	elif grep -q '^FAIL spare_places:' $(BUILD)/spare_places_selftest.log; then echo "spare places fail on a moved spare"; \
+	else echo "spare places broke on a moved spare"; cat $(BUILD)/spare_places_selftest.log; exit 1; fi
