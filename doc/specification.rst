@@ -2053,14 +2053,19 @@ results and ``reg_phase``, 910 ps on the register port), since the units
 outside do not become faster with this block. Each core-clock port path
 keeps 76 ps less inside the block, and the register port 152 ps less
 (726 ps of its 1,666 ps). The partition's own port budgets stay 40% of the
-period, 333 ps.
+period, 333 ps outside its ports, so it keeps 500 ps (470 ps after setup
+uncertainty) for its own side (see Partition port budgets). Of the 333 ps
+outside, the spine slice's clock-to-output takes about 60 ps at SS, which
+leaves about 270 ps for the wire and buffer to the partition's pin
+register. ``md_ready`` keeps 393 ps inside the top and ``res_ready`` 470 ps
+inside the partition.
 
 The cycle limits are unchanged: at most 35,000 cycles per CTU at eight
 columns, the early-termination loop within nine cycles, and the
 running-best compare and select in one cycle. The cycle counts of release
 1.2 stand, so eight partitions carry at least 274,400 CTUs per second at
-833 ps. The top bench's workload run carries 392,710 CTUs per second at
-six columns, 523,613 scaled to eight.
+833 ps. The top bench's workload run carries 392,707 CTUs per second at
+six columns, 523,609 scaled to eight.
 
 Timing at 833 ps
 ----------------
@@ -2068,10 +2073,12 @@ Timing at 833 ps
 Release 1.2's layouts timed at 833 ps (run ``speed-1``) missed in three
 partition classes (the SAD column sums by up to 29.1 ps, the cost unit by
 22.8 ps, the sequencer's fan-out into the columns by 13.5 ps), all of them
-deep adder logic in RVT, and at the top's rate-control and stream inputs
-by up to 39.3 ps, 62.0 ps in flat timing. The SRAM reads, the shifter's
-fan-out, the tracker loop, the spine slices, the request path and the
-register port passed. No report line calls for an RTL change. The
+deep adder logic in RVT, and at the top's rate-control inputs by up to
+39.3 ps (``md_ready`` by 0.8 ps). Flat timing also read the stream inputs
+short, and the rate-control inputs by up to 62.0 ps. The SRAM reads and
+inputs, the shifter's fan-out, the tracker's compare and select loop and
+its lookup, the spine slices, the request path and the register port
+passed. No report line calls for an RTL change. The
 partition's misses are closed by the layout's repair at 833 ps, which
 takes SLVT cells where the paths are short (4.6% of the cells, against 7%
 in release 1.1 and the 35% allowed), and the top's by its clock plan
@@ -2095,6 +2102,16 @@ of 14 by 8 µm, and the partition's drop at 1.2 GHz read 1.49% against its
 15.0 µm from its west edge, between the pair pattern's straps at 9.36 and
 20.72 µm, where the drivers at the column's north end gather.
 
+Top pins
+--------
+
+The top's floorplan places every signal pin on the layer and with the
+shape that it has in release 1.2's abstract, read from the table that the
+project's abstract comparison writes of it. The pin placer, run again on
+release 1.3's netlist, moved 679 of the 710 signal pins, by up to 50 µm.
+Both levels' abstracts are compared with release 1.2's after layout:
+outline and every pin shape, supplies included.
+
 Top clock plan
 --------------
 
@@ -2103,8 +2120,10 @@ partitions are balanced to one mean arrival on the routed layout, the
 mean over every register of the hierarchy, within 10 ps at SS and FF in
 both modes. A stage after detailed routing (``flow/me_top/balance.tcl``)
 extracts the routed database, measures each group's mean at SS and FF
-(the partitions' registers as their clock pins' arrival and the timing
-view's insertion delay), and adds or takes out delay cells of two kinds
+(the partitions' registers as their clock pins' arrival and the mean
+arrival behind the pin that the partition's views stage measures, at the
+25 ps slew that the top's tree gives the pin), and adds or takes out
+delay cells of two kinds
 (``BUFx2_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_SL``) ahead of each group's
 tap and sets the Vt of the tap's buffer and of the first buffer behind it.
 The two kinds scale differently from FF to SS, so a group can be brought
@@ -2131,10 +2150,7 @@ clocked from the tap of that column.
 The inputs keep small guard bands in the repair, measured on the balanced
 layout (run ``top-4``): 5 ps added to their maximum delays and 6 ps to
 their hold. The outputs and the register port keep none. The balance
-stage repairs hold with a margin of 24 ps on register paths, since
-sign-off read hold between two column taps 16 ps lower than the stage,
-and of 10 ps on the inputs, whose hold buffers cost the rate-control
-inputs their setup.
+stage repairs hold with the margin of the tree stage, 10 ps.
 
 
 Sizes

@@ -36,7 +36,8 @@ Failing ends by class
 ---------------------
 
 Setup at SS in the functional mode. "Near" counts the ends that pass by less
-than 30 ps.
+than 30 ps. Each end is listed once, with its worst path, down to +200 ps of
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +73,7 @@ than 30 ps.
      -
      - 11
      - partition
-   * - tracker loop
+   * - tracker lookup, into the compare
      - 0
      - +4.5 ps
      -
@@ -84,9 +85,15 @@ than 30 ps.
      -
      - 0
      - partition
-   * - SRAM read
+   * - SRAM inputs
      - 0
      - +121.2 ps
+     -
+     - 0
+     - partition
+   * - SRAM read, and the tracker's compare and select loop
+     - 0
+     - over +200 ps
      -
      - 0
      - partition
@@ -196,10 +203,11 @@ Causes and fixes
    * - SAD column sums, cost unit, sequencer into the columns
      - deep adder logic in RVT, up to 29 ps short
      - SLVT by the layout's setup repair at 833 ps; no RTL change
-   * - window loader, tracker loop
+   * - window loader, tracker lookup
      - within 5 ps of the period
      - the same repair
-   * - shifter, SRAM read, partition ports
+   * - shifter, SRAM reads and inputs, compare and select loop, partition
+       ports
      - pass with 35 ps or more
      - none
    * - top ports

@@ -37,24 +37,18 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# input hold guard band
-# The layout flow sets port_hold_guard (ps) while it repairs hold, so that the inputs keep
-# that much more hold margin than these budgets ask. The budgets count from the mean clock
-# arrival of the top's own registers, while flat timing of the whole hierarchy counts them
-# from the mean over all registers, which the partitions' registers put about 15 ps earlier
-# at FF. Sign-off and the views read this file without it, with a minimum delay of 0.
+# guard bands at the ports
+# The layout flow sets port_hold_guard, port_output_hold_guard and
+# register_output_hold_guard (ps) while it repairs hold, and port_setup_guard and
+# rate_control_setup_guard, which it adds to the stream and rate-control inputs' maximum
+# delays while it repairs setup. Flat timing of the whole hierarchy counts the budgets from
+# the mean arrival over all registers, and sign-off's mean of the top counts its lockup
+# latches, so the inputs keep the few ps measured between them on the balanced layout (run
+# top-4). Sign-off, the final timing and the views read this file without any of them.
 set input_min 0
 if {[info exists ::port_hold_guard]} {
     set input_min [expr {-$::port_hold_guard}]
 }
-# output hold guard bands
-# The flow sets port_output_hold_guard (ps) on the outputs, and a larger
-# register_output_hold_guard on the register port's outputs, while it repairs hold. Flat
-# timing counts the outputs' budgets from the mean arrival of all registers, later than
-# the top's own, and read 1.4 ps of hold at FF on reg_phase without a guard (run
-# guard-1). In shift mode the register port's flops take clk straight through the
-# divider's gate, about 80 ps before the partitions' registers, which left axil_arready
-# 3.9 ps in release 1.1 and 2.1 ps in release 1.2's first layout.
 set output_min 0
 if {[info exists ::port_output_hold_guard]} {
     set output_min [expr {-$::port_output_hold_guard}]
@@ -63,11 +57,6 @@ set register_output_min 0
 if {[info exists ::register_output_hold_guard]} {
     set register_output_min [expr {-$::register_output_hold_guard}]
 }
-# The flow also sets port_setup_guard (ps) and adds it to the stream inputs' maximum
-# delays. Their enables fan out to whole buffers, and at SS flat timing read ref_valid
-# 3.1 ps short without it (run guard-1). The rate-control inputs get the smaller
-# rate_control_setup_guard, since 75 ps there stopped the hold repair that they need,
-# and without one rc_data[29] missed by 3.9 ps flat behind its hold buffers.
 set input_extra 0
 if {[info exists ::port_setup_guard]} {
     set input_extra $::port_setup_guard

@@ -9,12 +9,14 @@ import sys
 
 # first match wins; a pattern is tried on "start -> end"
 PART_CLASSES = [
-    ("SRAM read", r"u_macro/|fakeram"),
+    ("SRAM read", r"^\S*u_macro/\S* ->"),
+    ("SRAM inputs", r"-> \S*u_macro/"),
     ("shifter fan-out", r"u_bank_shifter|u_shifter|\.shifted"),
     ("sequencer into the columns", r"u_sequencer\..* -> .*u_array\.g_column"),
     ("SAD column sums", r"-> .*u_array\.g_column\[\d\]\.u_column\."),
     ("cost unit", r"u_cost_unit\."),
-    ("tracker loop", r"u_best_tracker|u_tracker"),
+    ("tracker compare and select loop", r"u_best_tracker\.decided_\S* -> u_best_tracker\.decided_"),
+    ("tracker lookup", r"u_best_tracker|u_tracker"),
     ("window loader", r"u_window_loader|u_fwd_input"),
     ("partition ports", r"^(fwd_|res_|rst_n|scan_)|-> (fwd_|res_|scan_)"),
 ]

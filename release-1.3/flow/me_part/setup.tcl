@@ -39,10 +39,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set target_utilization 0.55
 # release 1.2's outline, logic column and spare clusters, kept so that the speed grade
-# drops into the same place: width and height (um), column width (um), clusters
+# drops into the same place: width and height (um), column width (um), and the clusters
+# asked for, which the grid rounds up to release 1.2's 90
 set kept_outline {213.354 142.560}
 set kept_column_width 31.104
-set kept_spare_clusters 90
+set kept_spare_clusters 87
 # the tree, hold buffers and repairs add 6.8% to the cell area after scan (the study's
 # combined layout), so the outline is sized for 7%
 set placement_growth 0.07

@@ -66,21 +66,12 @@ report_corner_slack $corners
 
 # timing on the balanced clocks
 # Setup and hold were repaired at global route against the estimated arrivals, so both
-# are repaired again here on the extracted parasitics. Sign-off read hold between two
-# column taps 16 ps lower than this stage did (run top-4), so register paths get a wider
-# margin, while the inputs keep their guard band and the usual margin: their hold
-# buffers cost the rate-control inputs their setup at SS.
-set ::port_hold_guard [expr {$input_hold_guard + $hold_margin - $balance_hold_margin}]
-read_constraints $sdc_file $stage_dir/constraints_repair.log
-set_propagated_clock [all_clocks]
+# are repaired again here on the extracted parasitics.
 balance_round "repair" {
   repair_timing -setup
-  repair_timing -hold -hold_margin $balance_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_padding_args
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_padding_args
   repair_timing -setup
 }
-set ::port_hold_guard $input_hold_guard
-read_constraints $sdc_file $stage_dir/constraints_guard.log
-set_propagated_clock [all_clocks]
 report_corner_slack $corners
 report_tns -min -digits 1
 check_antennas -report_file $stage_dir/antenna.rpt

@@ -107,7 +107,6 @@ set balance_tolerance 5.0
 set partition_clock_slew 30.0
 set hold_margin 10
 set final_hold_margin 20
-set balance_hold_margin 24
 # Guard bands at the ports while the tree, global-route and tap-balance stages repair, in
 # ps, read by the constraints as port_hold_guard, port_setup_guard, rate_control_setup_guard,
 # port_output_hold_guard and register_output_hold_guard. Release 1.2 needed tens of ps
