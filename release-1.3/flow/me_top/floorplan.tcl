@@ -312,8 +312,14 @@ foreach line [split $table \n] {
       error "release 1.2's pin $name is no port of this netlist, or has two shapes"
     }
     dict set placed $name 1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set port [$block findBTerm $name]
+    foreach bpin [$port getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $port]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] \
+      {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
   }
 }
 set signal_ports 0
