@@ -71,7 +71,9 @@ Release 1.1 is a third release of both levels, built on the updated kit
 from synthesis on with a smaller partition (see Release 1.1). Releases 1.0
 and its ECO are built as before and stay available. Release 1.2 adds a
 revision register and spare cells to release 1.1, and a metal-only ECO on
-it adds a flag to the result header (see Release 1.2).
+it adds a flag to the result header (see Release 1.2). Release 1.3 is a
+1.2 GHz speed grade of release 1.2 after that ECO, in its place on the
+chip (see Release 1.3).
 
 Because ports, pins, outline and logic are kept, the post-ECO views replace
 those of the first release in place. Only the swapped cells, the placement
@@ -230,6 +232,67 @@ and 1.1. Because ports, pins, outlines and abstract are kept, the
 post-ECO views of both levels replace those of the base in place. Only
 the wiring, the netlist's connections, the parasitics and the timing
 differ.
+
+Release 1.3
+-----------
+
+Release 1.3 is the block closed at 1.2 GHz in release 1.2's place on the
+chip (specification, Release 1.3). Its function is release 1.2's after the
+metal ECO. It drops into the place of either release 1.2 level without a
+change to the floorplan, the bumps or the routing to the block. These are
+what differ from release 1.2 after its ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.2 after the metal ECO
+     - Release 1.3
+   * - ``clk`` at SS
+     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz)
+   * - ``clk_reg``
+     - 1,818 ps (550 MHz)
+     - 1,666 ps (600 MHz), still ``clk`` divided by two
+   * - Port budgets
+     - The requirements' absolute figures: 320 ps on the streams, 450 ps
+       on rate control, 410 ps on the results and ``reg_phase``, 910 ps
+       on the register port
+     - The same absolute figures, so every core-clock port path keeps
+       76 ps less inside the block and the register port 152 ps less
+   * - CTU command bit 15 and result header bit 18
+     - Bit 18 marks the last CTU of a band, through the ECO's spare cells
+     - The same function, in the base layers
+   * - ``REVISION`` at 0x044
+     - 0x0001_0201
+     - 0x0001_0300
+   * - Outline, die, pins and bumps
+     - 213.35 x 142.56 µm partition, 921.83 x 295.11 µm die
+     - Release 1.2's. Both levels' abstracts are compared with release
+       1.2's after layout (outline and every pin shape), and every spare
+       cell stands where release 1.2 has it.
+   * - Spare cells
+     - The ECO takes 13 spares in each partition and 4 in the top
+     - All free again, in release 1.2's grid
+   * - Clock plan
+     - The top's taps balanced on the tree stage's estimate, routed
+       means 26 ps apart at SS; guard bands of up to 90 ps in the top's
+       repair
+     - The top's taps, the register port's gate and each column of
+       partitions balanced on the routed layout to one mean, within 10 ps
+       at SS and FF as the project's clock report measures; input guard
+       bands of 5 ps setup and 6 ps hold
+   * - Build
+     - ``make release12`` and ``make release12-eco/TARGET``
+     - ``make release13/TARGET``, from a copy of release 1.2's patched
+       sources with ``release-1.3/`` over them in
+       ``build/release13-source``, into ``build/release13``; views in
+       ``build/release13/me_part/views`` and
+       ``build/release13/me_top/views``
+
+Software tells release 1.3 from release 1.2 by ``REVISION``. The views of
+both levels are written from release 1.3's constraints at 833 ps.
 
 Views
 =====
