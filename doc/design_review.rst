@@ -938,3 +938,143 @@ requirement was eased.
      - Release 1.3 bench runs ``test=last_in_band``,
        ``test=reset_last_in_band`` and ``test=revision`` of both levels,
        with their mutants and coverage, in continuous integration
+
+Review of release 1.3
+=====================
+
+One reader, given the requirements, the plan, the specification's section
+on release 1.3 and the run records ``speed-1``, ``ir-2`` and ``top-4``,
+worked cases on release 1.3's layout i (run ``top-4``): a path of each
+class at 833 ps from the sign-off command's reports and the reader's own
+timing runs, the register port in shift mode, the early-termination loop
+through the RTL and the check, the taps' balance at both corners from the
+clock report, and the request path's registers on the final DEF. No layout
+or sign-off was run for the review, and DRC, LVS, power, the top's drop,
+the TT corner, the scan flush and the reset check were not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 24 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - Flat timing fails on the top's inputs
+     - Flat setup at SS -4.7 ps (``rc_valid`` to ``spare_data[31]``), 18
+       input ends failing, against +8.6 ps in the top's own sign-off. The
+       strip, which holds every input's capture register, stood 9.3 ps
+       before the mean.
+     - Serious
+     - The balance stage takes the partitions' registers' mean arrival
+       behind their pin as the partition's views session measures it at
+       the pin's slew, in place of the views' insertion delay, which lay
+       6 ps before the mean at SS.
+     - Flat timing and the clock report on layout n (run ``release13-1``)
+   * - 56
+     - The top's signal pins moved
+     - 679 of 710 signal pins of layout i's top differ from release 1.2's
+       (``ref_data``, ``cur_data`` up to 29.2 µm, ``rst_n`` 50.1 µm and
+       from M4 to M6). The pin placer ran again on release 1.3's netlist.
+     - Serious
+     - Every signal pin is drawn with the layer and rectangle of release
+       1.2's abstract. The placer's rounding of 69 nm pins to 70 nm is
+       avoided by drawing the rectangle itself.
+     - ``abstract-pins`` at both levels (all 712 and 287 pins, layout n)
+   * - 57
+     - Figures rest on layouts without a record
+     - Run ``top-4`` recorded layouts a to g, and layout g failed the
+       10 ps rule and hold. The specification's figures came from a later
+       layout with no record and inputs of no commit.
+     - Serious
+     - Layouts i and n added to ``top-4``; the figures of release 1.3
+       come from run ``release13-1`` on layout n, built from commits.
+     - ``runs/top-4.rst``, ``runs/release13-1.rst``
+   * - 58
+     - The partition's spare grid is not release 1.2's
+     - Layout i placed 96 clusters, 5 rows by 15 in the strip, against
+       release 1.2's 90 in 4 rows by 18. The floorplan asked for release
+       1.2's placed count, which the grid rounds up.
+     - Minor
+     - The floorplan asks for 87 clusters, as release 1.2 did, and every
+       spare cell of both levels is checked against release 1.2's places.
+     - ``spare-places`` at both levels (1,530 and 578 cells, layout n)
+   * - 59
+     - The 24 ps hold margin rests on a cause that is gone
+     - The 16 ps difference came from the layout tool's extraction; with
+       the open tool's, the stage's figures equal sign-off's.
+     - Minor
+     - The balance stage repairs hold at 10 ps again.
+     - Run ``release13-1``
+   * - 60
+     - The balance stage described from an older flow
+     - The specification named the views' insertion delay.
+     - Minor
+     - The specification names the measured mean behind the pin.
+     - Specification, Release 1.3, Top clock plan
+   * - 61
+     - The loop check has a blind spot, and its failing run is not kept
+     - The check samples the sequencer's bank enables and accumulate
+       strobes at the search core, so a register added between the
+       sequencer and the columns with their enables delayed to match would
+       still read eight cycles. Its ten-cycle failure was shown on a
+       throwaway copy only.
+     - Minor
+     - Not made: sampling each column's accumulator load and keeping a
+       two-stage bad input as a make target are open.
+     - Simulator runs of release 1.3's partition bench (eight cycles)
+   * - 62
+     - The top's drop at 1.2 GHz not run
+     - No power or IR run of the top existed for any layout of release
+       1.3.
+     - Minor
+     - The top's sign-off and the IR split run on layout n.
+     - Run ``release13-1``
+   * - 63
+     - Two classes of run ``speed-1`` mislabelled
+     - "SRAM read +121.2 ps" was an SRAM input path, and "tracker loop
+       +4.5 ps" the lookup into the compare.
+     - Minor
+     - The classes are named as the paths are, in the record and the
+       specification.
+     - ``runs/speed-1.rst``
+   * - 64
+     - Flat timing's "to outputs" figure is wrong
+     - The script picks the worst output path from the first 2,000
+       register paths of each group, and reports 485.7 ps (a register
+       port output) where ``rc_ready`` has +89.4 ps. The verdict reads
+       every path and is not affected.
+     - Minor
+     - Not made: the script is shared by releases 1.0 to 1.2, whose inputs
+       stay as they are (open).
+     - Flat timing's verdict
+   * - 65
+     - Derived budgets not restated at 833 ps
+     - The partition's inside budget, the wire allowance and the
+       ``md_ready`` and ``res_ready`` figures were given for 909 ps.
+     - Minor
+     - Restated in the specification: 500 ps (470 ps) inside, about
+       270 ps for wire, 393 ps and 470 ps.
+     - Specification, Release 1.3, Clocks and budgets
+   * - 66
+     - Small figure and comment errors
+     - The throughput was 392,707 CTUs per second (523,609 scaled), and
+       the constraints' comments still explained release 1.2's guard
+       bands.
+     - Minor
+     - Corrected.
+     - Specification; ``release-1.3/constraints/me_top.func.sdc``
+
+The reader also worked these cases and found them sound on layout i: the
+partition's classes pass at 833 ps (SAD column sums +19.8 ps, cost unit
++27.0 ps, sequencer into the columns +60.8 ps, SRAM read +342.3 ps,
+shifter fan-out +92.9 ps, compare and select loop +111.2 ps); the spine,
+request path, outputs and register port pass in the top's own and flat
+timing; the register port's gate sits within 4.6 ps of the mean in shift
+mode and its hold passes at FF; the early-termination loop takes eight
+cycles and the check fails a ten-cycle loop; the request path's longest
+hop is 218.6 µm against the 222.8 µm pitch; the cuts' resistances equal
+sign-off's.

@@ -63,6 +63,17 @@ Layouts
      - column 1 +11.2 ps at SS, column 2 -12.5 ps at FF; partitions'
        columns 19 ps apart
      - setup passes; hold -6.2 ps at FF on slice scan paths (11 ends)
+   * - i
+     - extraction by the open tool in the balance and final stages and in
+       the partition's final stage; hold margin 24 ps on register paths
+     - within 9.3 ps at SS (the strip) and 5.0 ps at FF
+     - slack passes; flat -4.7 ps setup at SS on inputs
+   * - n
+     - the partition's mean arrival behind its pin measured in its views
+       session; hold margin back to 10 ps; pins and spares at release
+       1.2's places (run ``release13-1``)
+     - see ``runs/release13-1.rst``
+     - see ``runs/release13-1.rst``
 
 Causes
 ------
@@ -95,12 +106,21 @@ final stage, whose parasitics make its timing views, now extract with the
 open tool in a session of their own.
 
 Between two column taps, the slices' scan paths held 16 ps lower at
-sign-off than in the stage's repair (layout g, -6.2 ps at FF from
-``g_result[2]`` to ``g_fwd[2]``), and a hold margin of 20 ps for every end
-(layout f) gave the rate-control inputs so many hold buffers that they
-missed setup by 0.6 ps. The balance stage therefore repairs hold with a
-margin of 24 ps, and lowers the inputs' guard band by the difference, so
-that the inputs keep 6 ps of guard and the usual 10 ps of margin.
+sign-off than in the stage's repair on layout g, which the layout tool's
+extraction explains. Layout i repaired hold with a margin of 24 ps on
+register paths; with the open tool's extraction the stage's figures equal
+sign-off's, and layout n repairs hold with the usual 10 ps.
+
+Layout i also showed that the views' insertion delay misplaces the
+partitions: its middle lay 6 ps before the partitions' registers' mean
+at SS, so the strip, balanced to it, stood 9.3 ps early in flat timing and
+its inputs missed setup by 4.7 ps. The partition's views session now
+measures the mean arrival of its registers behind its clock pin at the
+25 ps slew that the top's tree gives it (237.7 ps at SS, 145.0 ps at FF),
+which equals flat timing's, and the balance stage takes that.
+
+The top's hold buffers numbered 4,419 in release 1.2 and 5,000 in layout
+n; the partition's 1,302 and 1,721.
 
 Guard bands
 -----------
