@@ -2100,7 +2100,12 @@ either side at legalization. Left to the placer, 32 of them stood in a box
 of 14 by 8 µm, and the partition's drop at 1.2 GHz read 1.49% against its
 1.0% share (run ``ir-2``). The logic column also gets a VDD strap on M5 at
 15.0 µm from its west edge, between the pair pattern's straps at 9.36 and
-20.72 µm, where the drivers at the column's north end gather.
+20.72 µm, where the drivers at the column's north end gather. With both,
+the drop was 0.90% on one layout (run ``ir-2``) and 1.07% on VDD on the
+layout of run ``release13-1``, whose spare clusters stand in release 1.2's
+grid: there the worst cells are the strip's clock leaf buffers and the
+SRAM inputs' hold buffers at the mouth of the first pair's pin channel,
+where release 1.2 read 0.99%. That share is not met yet.
 
 Top pins
 --------

@@ -88,3 +88,12 @@ signoff-6,239390e,me_part_release12,sign-off,6,47.0,,9.9,,0,9059,48825,release 1
 signoff-6,239390e,me_top_release12,sign-off,6,0.0,,13.1,,0,3285,21915,release 1.2 base top: SIGNOFF PASS (29); drop 1.47%; flat hold +9.0 ps at FF; record signoff-6.rst
 signoff-6,239390e,me_part_release12_eco,sign-off,6,47.0,,9.9,,0,9059,48825,release 1.2 post-ECO partition: SIGNOFF PASS (29); frozen: 0 cells added/removed/moved/resized, 25 nets rerouted; record signoff-6.rst
 signoff-6,239390e,me_top_release12_eco,sign-off,6,0.0,,13.1,,0,3285,21915,release 1.2 post-ECO top: SIGNOFF PASS (30); frozen: 0 cells added/removed/moved/resized, 11 nets rerouted; record signoff-6.rst
+speed-1,239390e,me_part_release12,first read at 833 ps,6,-29.1,-517,9.9,,,9059,48825,release 1.2's routed partition timed with release 1.3's constraints; SAD sums -29.1 cost unit -22.8; record speed-1.rst
+speed-1,239390e,me_top_release12,first read at 833 ps,6,-41.2,-1465,13.1,,,3285,21915,release 1.2's routed top at 833 ps; rc_data inputs -39.3 own; record speed-1.rst
+speed-1,239390e,flat_release12,first read at 833 ps,6,-62.0,,9.0,,,,,flat timing of release 1.2's hierarchy at 833 ps; inputs -62.0 and partitions -29.1; record speed-1.rst
+ir-2,4c8e5ab,me_part_release13,power and drop,6,24.8,,10.8,,,,,first release 1.3 partition: drop 1.49% VDD 1.38% VSS; record ir-2.rst
+ir-2,4c8e5ab,me_part_release13,power and drop,6,,,,,,,,write-data drivers padded by 6: drop 1.16% VDD; record ir-2.rst
+ir-2,4c8e5ab,me_part_release13,power and drop,6,19.8,,10.0,,,,48089,padded by 12 and a column VDD strap: drop 0.90%; record ir-2.rst
+top-4,be3dd13,me_top_release13,slack and clocks,6,0.0,,4.8,,,,,layout d: clock report within 8.5 ps SS 5.1 ps FF; flat -2.0 setup -1.0 hold on inputs; record top-4.rst
+top-4,81472a2,me_top_release13,slack and clocks,6,0.0,,,,,,,layout i: clock report within 9.3 ps SS; flat -4.7 ps on inputs; record top-4.rst
+release13-1,fecdc9a,me_part_release13,sign-off,6,16.6,,10.3,,0,9197,50133,working build: SIGNOFF FAIL (27 pass; ir 1.071% VDD; no record row); utilization 55.36%; record release13-1.rst
