@@ -225,8 +225,9 @@ sets the metal revision to 1. These are what differ:
        patch of ``eco/release-1.2`` applied, in
        ``build/release12-eco-source`` into ``build/release12-eco``
 
-Every release other than release 1.2 after its ECO ignores CTU command bit
-15, so rate control can set it for all of them. Software tells the base
+Releases 1.0 and 1.1 and the base of release 1.2 ignore CTU command bit
+15, and release 1.2 after its ECO and release 1.3 carry it to header bit
+18, so rate control can set it for every release. Software tells the base
 from the post-ECO release by ``REVISION``, which reads 0 in releases 1.0
 and 1.1. Because ports, pins, outlines and abstract are kept, the
 post-ECO views of both levels replace those of the base in place. Only
@@ -458,12 +459,13 @@ Clocks
    * - ``clk``
      - Port on the west edge of ``me_top``, and the ``clk`` pin of each
        partition
-     - 909 ps (1.1 GHz)
+     - 909 ps (1.1 GHz), 833 ps (1.2 GHz) in release 1.3
      - 10 ns (100 MHz)
    * - ``clk_reg``
      - Generated inside ``me_top`` on the output of the divider's
        ``ICGx2``, with ``-edges {1 2 5}``
-     - 1,818 ps, rising on every other rising edge of ``clk``
+     - 1,818 ps, 1,666 ps in release 1.3, rising on every other rising
+       edge of ``clk``
      - Not defined, since the register domain shifts on every ``clk``
        pulse
 

@@ -16,11 +16,11 @@ The search rules, the clocks and resets, and the timing budgets are given
 in the Ruapehu-ME specification. This manual gives what is seen at the
 ports and registers.
 
-Releases 1.0, 1.1 and 1.2 have the same ports. Release 1.2 adds the
+Releases 1.0 to 1.3 have the same ports. Release 1.2 adds the
 ``REVISION`` register, and its metal-only ECO (metal revision 1) adds a
 last-in-band flag to the CTU command, the command word and the result
-header. A field that not every release has names the releases that have
-it.
+header. Release 1.3, the 1.2 GHz speed grade, has both in its base. A
+field that not every release has names the releases that have it.
 
 Ports of me_top
 ===============
@@ -38,7 +38,7 @@ Ports of me_top
      - in
      - 1
      -
-     - Core clock, 1.1 GHz
+     - Core clock, 1.1 GHz, and 1.2 GHz in release 1.3
    * - ``rst_n``
      - in
      - 1
@@ -488,8 +488,8 @@ read.
    * - 0
      - CTU command
      - [28:26] partition, [15] last in band (release 1.2 after its metal
-       ECO, ignored by every other release), [14] first in band, [13:8] QP
-       (above 51 taken as 51), [7:0] CTU column n
+       ECO and release 1.3, ignored by every other release), [14] first in
+       band, [13:8] QP (above 51 taken as 51), [7:0] CTU column n
    * - 1
      - Refresh update
      - [28:26] partition, [15:8] refresh width W in columns, [7:0] refresh
@@ -565,8 +565,8 @@ holds:
      - CTU command [14]
    * - [9]
      - Last in band
-     - CTU command [15] in release 1.2 after its metal ECO, 0 in every
-       other release
+     - CTU command [15] in release 1.2 after its metal ECO and in release
+       1.3, 0 in every other release
    * - [21:16]
      - QP
      - CTU command [13:8], above 51 taken as 51
@@ -621,8 +621,8 @@ one beat every two cycles. Beat 0 is the header:
    * - [17]
      - No valid vector: no block result of the CTU is valid
    * - [18]
-     - Last in band (release 1.2 after its metal ECO, 0 in every other
-       release)
+     - Last in band (release 1.2 after its metal ECO and release 1.3, 0 in
+       every other release)
    * - [127:125]
      - Partition p. 0 on ``res_``, written by the top on ``md_``.
    * - Others
@@ -810,11 +810,13 @@ domain, are reset to 0 by ``rst_n`` and wrap.
      - CTUs of partition p whose last beat has left on ``md_``
      - 0
    * - 0x044
-     - ``REVISION``, release 1.2
+     - ``REVISION``, releases 1.2 and 1.3
      - RO
-     - [23:16] major number (1). [15:8] minor number (2). [7:0] metal
-       revision, 0 in the base and 1 after the metal ECO.
-     - 0x0001_0200, after the ECO 0x0001_0201
+     - [23:16] major number (1). [15:8] minor number (2 in release 1.2, 3
+       in release 1.3). [7:0] metal revision, which is 0 in the base of
+       release 1.2, 1 after its metal ECO and 0 in release 1.3.
+     - 0x0001_0200 in release 1.2, after the ECO 0x0001_0201.
+       0x0001_0300 in release 1.3.
 
 A configuration write is taken by the CTU commands that the top forms
 after it. A CTU already commanded keeps the values of its command.
@@ -826,7 +828,7 @@ writes, for each narrower stream of width W, bitmap words W to W + 6 of
 the partitions that code it with the stripes of word W - 1. Otherwise they
 cannot. W + 6 is the last word that the stream's last CTU reads when W is
 a multiple of four, and for other widths the words run to 4n + 10 of the
-last CTU n. The rule holds in releases 1.0, 1.1 and 1.2. The last-in-band
+last CTU n. The rule holds in releases 1.0 to 1.3. The last-in-band
 bit of the CTU command does not depend on ``PICTURE``.
 
 ``REVISION`` is a constant. It reads the same value after every reset,

@@ -10,7 +10,7 @@ the logic that the partitions share: stream entry and the forward bus, the
 rate-control decoder, lambda, the result chain, the AXI4-Lite register
 file, clocking, resets and scan. The partition is hardened once and placed
 eight times. The block is built in ASAP7 for a core clock of 1.1 GHz at
-the slow corner.
+the slow corner, and release 1.3 for 1.2 GHz.
 
 For each CTU a partition searches at quarter resolution over ±88 by ±24
 pixels, then at full resolution over ±8 around its three best coarse
@@ -42,8 +42,9 @@ These names are fixed. The locked sign-off limits use them.
    * - Levels
      - ``me_part`` (instances ``u_part0`` to ``u_part7``), ``me_top``
    * - Clocks
-     - ``clk`` (core, 1.1 GHz, a port), ``clk_reg`` (register clock,
-       550 MHz, generated inside ``me_top``)
+     - ``clk`` (core, 1.1 GHz and 1.2 GHz in release 1.3, a port),
+       ``clk_reg`` (register clock, 550 MHz and 600 MHz in release 1.3,
+       generated inside ``me_top``)
    * - Modes
      - ``func``, ``shift`` (scan shift, ``clk`` at 100 MHz)
    * - Resets
@@ -250,9 +251,10 @@ words give the copy the replicated edge that a clamp at W would give. The
 last CTU of a stream W columns wide is n = W / 4 - 1, and its copy reads
 words 4n - 7 to 4n + 10, which is W - 11 to W + 6. Where W is not a
 multiple of four, the last CTU is n = ceil(W / 4) - 1 and the words to be
-written run from W to 4n + 10. This rule holds in releases 1.0, 1.1 and
-1.2. The last-in-band flag of release 1.2 comes from rate control and
-does not depend on ``PICTURE`` (see Release 1.2).
+written run from W to 4n + 10. This rule holds in releases 1.0 to 1.3.
+The last-in-band flag of release 1.2 after its metal ECO and of release
+1.3 comes from rate control and does not depend on ``PICTURE`` (see
+Release 1.2).
 
 The SAD of a 64x64 block is at most 1,044,480, the rate at most 11,776
 (se_bits sums to at most 32 over the search range) and the penalty cost at
@@ -617,13 +619,14 @@ about twice the planned 26,000 cells at every count (see Sizes), and
 Clocks
 ======
 
-``clk`` is the core clock, 909 ps (1.1 GHz), a port. ``clk_reg`` is
-``clk`` through an integrated clock gate (``ICGx2``, inside the clock-gate
-wrapper) whose enable flop toggles every core cycle. It is a pulse every
-other core cycle, synchronous and in phase with ``clk``, defined on the
-gate output as a generated clock with ``-edges {1 2 5}`` (period 1,818 ps).
-Paths between the two are ordinary synchronous paths. No asynchronous
-crossing exists besides the two reset inputs.
+``clk`` is the core clock, 909 ps (1.1 GHz), a port, and 833 ps
+(1.2 GHz) in release 1.3. ``clk_reg`` is ``clk`` through an integrated
+clock gate (``ICGx2``, inside the clock-gate wrapper) whose enable flop
+toggles every core cycle. It is a pulse every other core cycle,
+synchronous and in phase with ``clk``, defined on the gate output as a
+generated clock with ``-edges {1 2 5}`` (period 1,818 ps, 1,666 ps in
+release 1.3). Paths between the two are ordinary synchronous paths. No
+asynchronous crossing exists besides the two reset inputs.
 
 A flop copy of the divider enable leaves the block on ``reg_phase``, high
 in each core cycle that begins at a ``clk_reg`` edge. The AXI4-Lite
