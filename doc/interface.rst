@@ -957,7 +957,9 @@ Where two requests can meet on one address or resource, the outcome is:
        affected, and the partition does not request that command again.
    * - CTU command that was not requested, one pending
      - Waits with ``fwd_ready`` low until the pending command is used,
-       which stalls the forward bus for every partition.
+       which stalls the forward bus for every partition. The words of the
+       pending CTU then queue behind it, so unless all of them have
+       already arrived, the bus stays stalled until a core reset.
    * - Reference or current word that was not requested
      - Written as the next word of its kind. During a search it first
        waits with ``fwd_ready`` low until the search ends, stalling the
