@@ -612,7 +612,10 @@ search do not shrink with it:
 
 At 11 and 12 columns the first CTU of a band exceeds the scaled limit,
 by about 90 and 970 cycles once scaled to eight columns, so only 6 to 10
-columns meet the cycle limit. The first synthesis put the partition at
+columns meet the cycle limit. The figures are for one partition whose
+requests are answered at once. When all eight partitions load together,
+each waits for the others' words on the forward bus, and only six columns
+then keep the required throughput. The first synthesis put the partition at
 about twice the planned 26,000 cells at every count (see Sizes), and
 ``CANDIDATE_COLUMNS`` was set to 6, the count nearest the plan.
 
