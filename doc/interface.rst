@@ -508,8 +508,9 @@ Rate control obeys these rules:
 - A command transfer for partition p is sent only after a rising edge of
   ``rc_request[p]``. It holds the bitmap writes for p, if any, and then
   one CTU command for p.
-- A bitmap header and its data word are sent back to back on the link.
-  Otherwise messages for different partitions may interleave.
+- A bitmap header and its data word are sent as consecutive words on the
+  link, with or without idle cycles between them. Otherwise messages for
+  different partitions may interleave.
 - Refresh updates need no request. The top holds one per partition and
   puts it into that partition's next CTU command in link order, so an
   update sent before a command is taken by it. A later update replaces one
