@@ -532,7 +532,9 @@ bit 15 in the command of the last CTU of the band, as the width of its
 stream's picture gives it. The command of a band of one CTU has both bits
 set. The block forms neither bit from its own registers.
 
-While ``CONTROL.enable`` is 0, ``rc_ready`` stays low.
+While ``CONTROL.enable`` is 0, ``rc_ready`` stays low. When software
+writes the field, ``rc_ready`` follows ``CONTROL.enable`` one ``clk``
+cycle after the write takes effect.
 
 Forward port of me_part
 =======================
@@ -776,8 +778,8 @@ domain, are reset to 0 by ``rst_n`` and wrap.
    * - 0x000
      - ``CONTROL``
      - RW
-     - [0] enable (reset 0), which holds ``rc_ready`` low while 0.
-       [1] early-termination enable (reset 1).
+     - [0] enable (reset 0), which gates ``rc_ready`` (see Rate-control
+       link). [1] early-termination enable (reset 1).
      - 0x0000_0002
    * - 0x004
      - ``PENALTY``
