@@ -795,22 +795,30 @@ domain, are reset to 0 by ``rst_n`` and wrap.
    * - 0x010
      - ``CTU_COUNT``
      - RO
-     - CTUs whose last beat has left on ``md_``
+     - CTUs whose last beat has left on ``md_``. A CTU is counted two
+       ``clk`` cycles after its ``md_last`` handshake.
      - 0
    * - 0x014
      - ``REJECTED_COUNT``
      - RO
-     - CTUs that have left on ``md_`` with no valid vector
+     - CTUs that have left on ``md_`` with no valid vector. A CTU is
+       counted two ``clk`` cycles after its ``md_last`` handshake.
      - 0
    * - 0x018
      - ``ERROR_COUNT``
      - RO
-     - Undefined rate-control messages taken on ``rc_``
+     - Undefined rate-control messages taken on ``rc_``. A message is
+       counted one ``clk`` cycle after the rate-control decoder takes it
+       from its input buffer. That is two cycles after its handshake on
+       ``rc_`` when no decoded word waits, and can be several hundred
+       cycles later while decoded command and bitmap words wait for the
+       forward bus behind current and reference words.
      - 0
    * - 0x020 + 4p
      - ``PART_CTU_COUNT[p]``, p = 0 to 7
      - RO
-     - CTUs of partition p whose last beat has left on ``md_``
+     - CTUs of partition p whose last beat has left on ``md_``. A CTU is
+       counted two ``clk`` cycles after its ``md_last`` handshake.
      - 0
    * - 0x044
      - ``REVISION``, releases 1.2 and 1.3
