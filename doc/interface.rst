@@ -511,10 +511,10 @@ Rate control obeys these rules:
 - A bitmap header and its data word are sent as consecutive words on the
   link, with or without idle cycles between them. Otherwise messages for
   different partitions may interleave.
-- Refresh updates need no request. The top holds one per partition and
-  puts it into that partition's next CTU command in link order, so an
-  update sent before a command is taken by it. A later update replaces one
-  not yet taken.
+- Refresh updates need no request. An update sent before a command is
+  taken by it. The top holds one per partition and puts it into every
+  later CTU command of that partition, in link order, until a later
+  update replaces it.
 - Before a CTU command, every bitmap word that the CTU's copy reads
   (picture columns 4n - 7 to 4n + 10, clamped to 0 and ``PICTURE`` - 1)
   must hold the stripes of that CTU's band. Stripes outside the picture
@@ -937,7 +937,7 @@ Where two requests can meet on one address or resource, the outcome is:
        same cycle may go either way (the order is free).
    * - Refresh update and CTU command of one partition
      - Link order. An update before the command is taken by it, an update
-       after it by the next command.
+       after it from the next command on.
    * - AXI4-Lite write and read of one register with their handshakes at
        the same ``clk_reg`` edge
      - The read returns the value before the write.

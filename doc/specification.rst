@@ -480,14 +480,14 @@ then reference words, then rate-control words.
 
 The rate-control decoder takes the three message types of the 32-bit link
 (CTU command, refresh update, bitmap write). It holds one refresh column
-and width per partition and puts them into that partition's next CTU
-command, because two 4K60 streams use about 97% of the capacity and
-partitions can then be coding different pictures at once. It completes each
-CTU command with lambda and with the values that the configuration
-registers hold in the cycle in which it decodes the command. The command
-word register holds this copy, and the partition keeps it with the
-command, so no separate shadow registers are needed and a later register
-write changes no CTU already commanded.
+and width per partition, because two 4K60 streams use about 97% of the
+capacity and partitions can then be coding different pictures at once, and
+puts them into every later CTU command of that partition until the next
+update for it. It completes each CTU command with lambda and with the
+values that the configuration registers hold in the cycle in which it
+decodes the command. The command word register holds this copy, and the
+partition keeps it with the command, so no separate shadow registers are
+needed and a later register write changes no CTU already commanded.
 
 Results return west on one 128-bit chain with a slice at each spine
 column. The chain moves one whole CTU (44 beats) at a time. Each slice
