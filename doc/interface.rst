@@ -830,7 +830,8 @@ domain, are reset to 0 by ``rst_n`` and wrap.
        0x0001_0300 in release 1.3.
 
 A configuration write is taken by the CTU commands that the top forms
-after it. A CTU already commanded keeps the values of its command.
+after it (see Meeting requests). A CTU whose command the top has formed
+keeps the values of that command.
 
 ``PICTURE`` holds one width for every partition, and every partition
 clamps its bitmap columns to it. Streams of different widths can be coded
@@ -933,8 +934,12 @@ Where two requests can meet on one address or resource, the outcome is:
      - The header carries the flags, column and QP of the current CTU's
        own command. The next command is kept for the next CTU.
    * - Configuration write during a CTU
-     - Taken at the next CTU command. A write and a command formed in the
-       same cycle may go either way (the order is free).
+     - Taken by the next CTU command that the top forms. A write and a
+       command formed in the same cycle may go either way (the order is
+       free). A command takes the values that the registers hold when the
+       top forms it. That is at its handshake on ``rc_`` or later, while
+       forward words wait, and at the latest before its partition's
+       ``ref_request`` rises for it.
    * - Refresh update and CTU command of one partition
      - Link order. An update before the command is taken by it, an update
        after it from the next command on.
