@@ -129,7 +129,7 @@ sim-top:
 # the benches and mutants run beside the partition's flow to global placement
 ci-synth: synth-part synth-top eq-part
 
-ci-layout: ci-place-part eq-part-placed early-part early-top check-selftest eco-selftest
+ci-layout: ci-layout-release13 check-selftest eco-selftest top-power-selftest
 
 ci:
 	$(MAKE) model-test model-test-release13
@@ -158,7 +158,7 @@ RECORD ?=
 
 .PHONY: signoff release10 signoff-part signoff-top signoff-part-eco signoff-top-eco layout-top-on-part \
 	eco-level-part eco-level-top checks-release checks-eco flat-timing flat-timing-selftest ir-split \
-	ir-split-selftest
+	ir-split-selftest top-power top-power-selftest
 
 # run $(2) and write its exit status to $(SIGNOFF_STATUS)/$(1)
 define keep_status
@@ -242,6 +242,17 @@ ir-split-selftest:
 	elif grep -q '^FAIL ir_split:' $(BUILD)/ir_split_selftest.log; then echo "ir split fails on its bad input"; \
 	else echo "ir split broke on its bad input"; cat $(BUILD)/ir_split_selftest.log; exit 1; fi
 
+# the top's power figure holds its eight partitions at the power of the partition's run
+top-power:
+	python3 scripts/top_power.py $(IR_PART_RUN)/report.json $(IR_TOP_RUN)/report.json
+
+# the same check fails on a top whose run counted no partition power
+top-power-selftest:
+	@if python3 scripts/top_power.py tests/cases/checks/top_power/me_part.json tests/cases/checks/top_power/me_top.json \
+		>$(BUILD)/top_power_selftest.log 2>&1; then echo "top power passed its bad input"; exit 1; \
+	elif grep -q '^FAIL top_power:' $(BUILD)/top_power_selftest.log; then echo "top power fails on its bad input"; \
+	else echo "top power broke on its bad input"; cat $(BUILD)/top_power_selftest.log; exit 1; fi
+
 # the own checks of the first release, and the same on the post-ECO netlists and runs
 checks-release: signoff-top
 	$(call keep_status,checks_release,status=0; \
@@ -287,7 +298,17 @@ release12-function: | release12-eco-checks
 	$(call keep_status,function_release12,$(MAKE) model-test-release12 && $(MAKE) function-part-release12 \
 		function-top-release12 function-part-release12-eco function-top-release12-eco)
 
+# Release 1.0's layout jobs, its partition through global placement with the own checks,
+# equivalence of the placed netlist and the early runs of both levels, run with its target
+# for the same reason.
+.PHONY: release10-layout-jobs
+
+release10-layout-jobs: | checks-eco
+	$(call keep_status,layout_jobs_release10,$(MAKE) ci-place-part eq-part-placed early-part early-top)
+
+release10: release10-layout-jobs
 release11: release11-function
 release12: release12-function
+RELEASE10_STEPS += layout_jobs_release10
 RELEASE11_STEPS += function_release11
 RELEASE12_STEPS += function_release12

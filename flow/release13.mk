@@ -34,7 +34,7 @@ release13/%: release13-source
 	$(MAKE) -C $(RELEASE13_SOURCE) $(RELEASE13_KIT) $*
 
 # sign-off of release 1.3
-# The partition's run goes first, since the top's level check reads its report. The top's
+# The partition's run goes first, since the top's level and power checks read its report. The top's
 # power settings name the bumps that its floorplan placed.
 RELEASE13_RUNS = $(abspath $(SIGNOFF_OUT))
 
@@ -59,7 +59,8 @@ release13-signoff-top: release13-layout release13-signoff-part
 		--out $(SIGNOFF_OUT)/me_top_release13 $(RECORD))
 
 # the own checks, in the copy and on the runs: flat timing of the hierarchy, the final
-# layouts, scan flushes, the four-state reset, the IR split, no banned cell, the spares,
+# layouts, scan flushes, the four-state reset, the IR split, the top's power against its
+# partitions', no banned cell, the spares,
 # the clock report, both abstracts and spare grids against release 1.2's and the request
 # path's registers
 RELEASE13_FLAT = FLAT_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13 FLAT_PART_RUN=$(RELEASE13_RUNS)/me_part_release13
@@ -71,6 +72,7 @@ release13-checks: release13-signoff-top
 	$(MAKE) release13/check-final-part release13/check-final-top || status=1; \
 	$(MAKE) release13/scan-flush-part release13/scan-flush-top release13/reset-x-top || status=1; \
 	$(MAKE) release13/ir-split $(RELEASE13_IR) || status=1; \
+	$(MAKE) release13/top-power release13/top-power-selftest $(RELEASE13_IR) || status=1; \
 	$(MAKE) release13/banned-none release13/check-spares release13/check-spares-selftest || status=1; \
 	$(MAKE) release13/clock-balance release13/clock-balance-selftest $(RELEASE13_FLAT) \
 		CLOCK_VIEW_DIR=$(RELEASE13_BUILD)/me_part/views || status=1; \
@@ -108,6 +110,18 @@ function-part-release13: release13/kit-platform
 function-top-release13: release13-function-power
 	signoff run signoff/me_top_release13.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff/function_top_release13
+
+# the layout jobs of continuous integration: the partition through global placement with its
+# own checks, equivalence of the placed netlist with release 1.3's RTL, and the early runs of
+# both levels on their own constraints
+.PHONY: ci-layout-release13
+
+ci-layout-release13: release13-function-power
+	$(MAKE) -C $(RELEASE13_SOURCE) $(RELEASE13_KIT) ci-place-part eq-part-placed synth-top
+	signoff run signoff/me_part_release13.toml --early $(RELEASE13_BUILD)/me_part/place/me_part.def \
+		--out $(BUILD)/signoff/early_part_release13
+	signoff run signoff/me_top_release13.toml --early $(RELEASE13_BUILD)/me_top/synth/me_top.v \
+		--out $(BUILD)/signoff/early_top_release13
 
 # clock report
 # The mean clock arrival at the registers of each tap of the top and of each partition,
