@@ -32,7 +32,7 @@ Sign-off
      - +4.8 ps (FF)
    * - static drop, VDD and VSS
      - **1.07%** and 0.84%, against 1.0%
-     - 1.48% and 1.13%, against 2.0%
+     - 1.48% and 1.13%, against 2.0%, at the top's own power alone
    * - power on the workload at TT
      - 135.1 mW, logic 31.6 mW, leakage 1.50 mW
      - 13.8 mW of the top's own cells, leakage 0.06 mW; no partition
@@ -50,8 +50,12 @@ The ``record`` checks fail because ``runs/signoff.csv`` has no row for a
 configuration that has not run with ``--record``; a release run writes it.
 The top's ``levels`` check fails because the partition's run did not pass.
 The top's drop, 1.48% on VDD at the strip's south-west corner and 1.13% on
-VSS at the clock feed, lies inside its 2.0% share with the bumps where
-release 1.2 has them (release 1.2: 1.47% and 1.03%). The top's DRC took
+VSS at the clock feed, was read at the top's own 13.8 mW alone, so it is
+not the drop of the top grid, which carries the eight partitions' current
+as well. The sign-off command counts a hardened block at the power of a
+run of its own on the same GDS, and the top's power check ran before the
+partition's run, started beside it, had written its report. Run
+``power-1`` reads the top with the partitions counted. The top's DRC took
 2 hours 6 minutes of its run.
 
 .. code-block:: text
@@ -89,8 +93,8 @@ Own checks
      - PASS
    * - IR split
      - FAIL on the partition's share: ``VDD 1.07 + 1.48 = 2.55 %, VSS 0.84
-       + 1.13 = 1.97 %``, both within 3%, but the partition's VDD over its
-       1.0%
+       + 1.13 = 1.97 %``, with the top's figures at its own power alone
+       (see above), and the partition's VDD over its 1.0%
 
 Partition drop
 --------------

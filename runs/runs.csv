@@ -98,3 +98,4 @@ top-4,be3dd13,me_top_release13,slack and clocks,6,0.0,,4.8,,,,,layout d: clock r
 top-4,81472a2,me_top_release13,slack and clocks,6,0.0,,,,,,,layout i: clock report within 9.3 ps SS; flat -4.7 ps on inputs; record top-4.rst
 release13-1,fecdc9a,me_part_release13,sign-off,6,16.6,,10.3,,0,9197,50133,working build: SIGNOFF FAIL (27 pass; ir 1.071% VDD; no record row); utilization 55.36%; record release13-1.rst
 release13-1,fecdc9a,me_top_release13,sign-off,6,0.0,,4.8,,0,3404,24193,working build: SIGNOFF FAIL (28 pass; levels while the partition fails; no record row); drop 1.48% VDD; clock report within 6.8 ps; record release13-1.rst
+power-1,068a03a,me_top_release13,power and drop,6,,,,,,,,working build with the partitions at 135.07 mW each: 1094.4 mW; drop 1.68% VDD 1.18% VSS; record power-1.rst
