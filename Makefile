@@ -166,6 +166,17 @@ define keep_status
 ( $(2) ); echo $$? > $(SIGNOFF_STATUS)/$(1)
 endef
 
+# a release's summary: each step's exit status, and a sign-off run's verdict, since SIGNOFF
+# OPEN exits 0 and is not signed off
+define summarize_steps
+@status=0; for step in $(1); do \
+	verdict=$$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' $(SIGNOFF_OUT)/$$step/report.json 2>/dev/null | head -n 1); \
+	if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
+	elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
+	elif [ -n "$$verdict" ] && [ "$$verdict" != PASS ]; then echo "$$verdict $$step: not signed off"; status=1; \
+	else echo "PASS $$step"; fi; done; exit $$status
+endef
+
 signoff-part: layout-part
 	$(call keep_status,me_part,signoff run signoff/me_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/me_part $(RECORD))
 
@@ -279,10 +290,7 @@ RELEASE10_STEPS := me_part me_top check_eco_part check_eco_top me_part_eco me_to
 
 release10: signoff-part signoff-top eco-level-part eco-level-top signoff-part-eco signoff-top-eco \
 		checks-release checks-eco
-	@status=0; for step in $(RELEASE10_STEPS); do \
-		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
-		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
-		else echo "PASS $$step"; fi; done; exit $$status
+	$(call summarize_steps,$(RELEASE10_STEPS))
 
 signoff: release13
 

@@ -98,7 +98,4 @@ RELEASE11_STEPS := me_part_release11 me_top_release11 checks_release11
 .PHONY: release11
 
 release11: release11-checks
-	@status=0; for step in $(RELEASE11_STEPS); do \
-		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
-		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
-		else echo "PASS $$step"; fi; done; exit $$status
+	$(call summarize_steps,$(RELEASE11_STEPS))

@@ -134,10 +134,7 @@ RELEASE12_STEPS := me_part_release12 me_top_release12 checks_release12 me_part_r
 	me_top_release12_eco checks_release12_eco
 
 release12: release12-checks release12-eco-checks
-	@status=0; for step in $(RELEASE12_STEPS); do \
-		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
-		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
-		else echo "PASS $$step"; fi; done; exit $$status
+	$(call summarize_steps,$(RELEASE12_STEPS))
 
 # benches, mutants and coverage of both copies, for continuous integration
 # The top's configurations include the power settings that its floorplan writes; before

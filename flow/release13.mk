@@ -60,25 +60,26 @@ release13-signoff-top: release13-layout release13-signoff-part
 
 # the own checks, in the copy and on the runs: flat timing of the hierarchy, the final
 # layouts, scan flushes, the four-state reset, the IR split, the top's power against its
-# partitions', no banned cell, the spares,
-# the clock report, both abstracts and spare grids against release 1.2's and the request
-# path's registers
+# partitions', no banned cell, the spares, the clock report, both abstracts and spare grids
+# against release 1.2's and the request path's registers
+# Each line's targets run one after another, since each runs make again in the copy, and
+# two of those side by side race on the copy's input stamps.
 RELEASE13_FLAT = FLAT_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13 FLAT_PART_RUN=$(RELEASE13_RUNS)/me_part_release13
 RELEASE13_IR = IR_PART_RUN=$(RELEASE13_RUNS)/me_part_release13 IR_TOP_RUN=$(RELEASE13_RUNS)/me_top_release13
 
 release13-checks: release13-signoff-top
 	$(call keep_status,checks_release13,status=0; \
-	$(MAKE) release13/flat-timing $(RELEASE13_FLAT) || status=1; \
-	$(MAKE) release13/check-final-part release13/check-final-top || status=1; \
-	$(MAKE) release13/scan-flush-part release13/scan-flush-top release13/reset-x-top || status=1; \
-	$(MAKE) release13/ir-split $(RELEASE13_IR) || status=1; \
-	$(MAKE) release13/top-power release13/top-power-selftest $(RELEASE13_IR) || status=1; \
-	$(MAKE) release13/banned-none release13/check-spares release13/check-spares-selftest || status=1; \
-	$(MAKE) release13/clock-balance release13/clock-balance-selftest $(RELEASE13_FLAT) \
+	$(MAKE) -j1 release13/flat-timing $(RELEASE13_FLAT) || status=1; \
+	$(MAKE) -j1 release13/check-final-part release13/check-final-top || status=1; \
+	$(MAKE) -j1 release13/scan-flush-part release13/scan-flush-top release13/reset-x-top || status=1; \
+	$(MAKE) -j1 release13/ir-split $(RELEASE13_IR) || status=1; \
+	$(MAKE) -j1 release13/top-power release13/top-power-selftest $(RELEASE13_IR) || status=1; \
+	$(MAKE) -j1 release13/banned-none release13/check-spares release13/check-spares-selftest || status=1; \
+	$(MAKE) -j1 release13/clock-balance release13/clock-balance-selftest $(RELEASE13_FLAT) \
 		CLOCK_VIEW_DIR=$(RELEASE13_BUILD)/me_part/views || status=1; \
-	$(MAKE) release13/abstract-pins release13/abstract-pins-selftest || status=1; \
-	$(MAKE) release13/request-path release13/request-path-selftest || status=1; \
-	$(MAKE) release13/spare-places release13/spare-places-selftest || status=1; \
+	$(MAKE) -j1 release13/abstract-pins release13/abstract-pins-selftest || status=1; \
+	$(MAKE) -j1 release13/request-path release13/request-path-selftest || status=1; \
+	$(MAKE) -j1 release13/spare-places release13/spare-places-selftest || status=1; \
 	exit $$status)
 
 # release 1.3 alone: both levels, their sign-off runs, views and own checks, then a summary
@@ -86,10 +87,7 @@ release13-checks: release13-signoff-top
 RELEASE13_STEPS := me_part_release13 me_top_release13 checks_release13
 
 release13: release13-checks
-	@status=0; for step in $(RELEASE13_STEPS); do \
-		if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "FAIL $$step: did not run"; status=1; \
-		elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "FAIL $$step: exit $$(cat $(SIGNOFF_STATUS)/$$step)"; status=1; \
-		else echo "PASS $$step"; fi; done; exit $$status
+	$(call summarize_steps,$(RELEASE13_STEPS))
 
 # benches, mutants and coverage of the copy, for continuous integration
 # The top's configuration includes the power settings that its floorplan writes; before
