@@ -896,9 +896,13 @@ requirement was eased.
        9% with added leakage. Near the top's 2.0% share the sum of both
        levels would pass 3%.
      - Serious as read
-     - The top's analysis is run again at release 1.3's power, inside
-       2.0% with the bumps in place.
-     - Release 1.3 sign-off IR check at both levels and the own IR split
+     - The top's analysis is run again at release 1.3's power, with the
+       eight partitions' current, inside 2.0% with the bumps in place: 1.68%
+       on VDD and 1.18% on VSS. The partition's run goes first, and the
+       own ``top-power`` check fails a top run that counts no partition
+       power.
+     - Release 1.3 sign-off IR check at both levels, the own IR split and
+       ``top-power`` (runs ``power-1`` and ``signoff-7``)
    * - 51
      - No area budget for timing fixes in a kept outline
      - From 54.5% to 56% the cell area can grow about 2.7%, which a few
@@ -1031,8 +1035,10 @@ the TT corner, the scan flush and the reset check were not read.
      - No power or IR run of the top existed for any layout of release
        1.3.
      - Minor
-     - The top's sign-off and the IR split run on layout n.
-     - Run ``release13-1``
+     - The top's sign-off and the IR split run on layout n, with the
+       partition's run first, so that the top's power holds the eight
+       partitions (1,094.4 mW).
+     - Runs ``power-1`` and ``signoff-7``; ``top-power``
    * - 63
      - Two classes of run ``speed-1`` mislabelled
      - "SRAM read +121.2 ps" was an SRAM input path, and "tracker loop

@@ -276,6 +276,12 @@ what differ from release 1.2 after its ECO:
    * - Spare cells
      - The ECO takes 13 spares in each partition and 4 in the top
      - All free again, in release 1.2's grid
+   * - Power on the benches' workload at TT, and static drop
+     - 120.0 mW a partition and 972.3 mW in all; drop 0.99% in a
+       partition and 1.47% in the top grid on VDD
+     - 135.1 mW a partition and 1,094.4 mW in all; drop 1.07% in a
+       partition, over its 1.0% share, and 1.68% in the top grid on VDD
+       (run ``signoff-7``)
    * - Clock plan
      - The top's taps balanced on the tree stage's estimate, routed
        means 26 ps apart at SS; guard bands of up to 90 ps in the top's

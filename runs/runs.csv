@@ -99,3 +99,5 @@ top-4,81472a2,me_top_release13,slack and clocks,6,0.0,,,,,,,layout i: clock repo
 release13-1,fecdc9a,me_part_release13,sign-off,6,16.6,,10.3,,0,9197,50133,working build: SIGNOFF FAIL (27 pass; ir 1.071% VDD; no record row); utilization 55.36%; record release13-1.rst
 release13-1,fecdc9a,me_top_release13,sign-off,6,0.0,,4.8,,0,3404,24193,working build: SIGNOFF FAIL (28 pass; levels while the partition fails; no record row); drop 1.48% VDD; clock report within 6.8 ps; record release13-1.rst
 power-1,068a03a,me_top_release13,power and drop,6,,,,,,,,working build with the partitions at 135.07 mW each: 1094.4 mW; drop 1.68% VDD 1.18% VSS; record power-1.rst
+signoff-7,7f71a9c,me_part_release13,sign-off,6,16.6,,10.3,,0,9197,50133,release run: SIGNOFF OPEN (26 pass; ir 1.071% VDD pending); utilization 55.36%; record signoff-7.rst
+signoff-7,7f71a9c,me_top_release13,sign-off,6,0.0,,4.8,,0,3404,24193,release run: SIGNOFF OPEN (27 pass with DRC; levels open); 1094.4 mW with the partitions; drop 1.68% VDD 1.18% VSS; record signoff-7.rst

@@ -76,6 +76,21 @@ me_part_release12_eco,setup_slack_ns,0.04699
 me_part_release12_eco,synth_cells,42482
 me_part_release12_eco,timed_endpoints,56656
 me_part_release12_eco,wire_length_um,475080
+me_part_release13,bench_candidate_columns,6
+me_part_release13,bench_ctu_cycles,42161
+me_part_release13,cell_area_um2,9197.09
+me_part_release13,core_area_um2,30415.7
+me_part_release13,ctu_cycles_at_8_columns,31620.8
+me_part_release13,die_area_um2,30415.7
+me_part_release13,excepted_endpoints,0
+me_part_release13,exceptions,2
+me_part_release13,hold_slack_ns,0.010328
+me_part_release13,period_ns,0.833
+me_part_release13,power_mw,135.066
+me_part_release13,setup_slack_ns,0.016599
+me_part_release13,synth_cells,43524
+me_part_release13,timed_endpoints,56662
+me_part_release13,wire_length_um,468097
 me_top,bench_candidate_columns,6
 me_top,bench_ctus_per_second,359873
 me_top,cell_area_um2,3134.67
@@ -156,3 +171,19 @@ me_top_release12_eco,setup_slack_ns,0
 me_top_release12_eco,synth_cells,13072
 me_top_release12_eco,timed_endpoints,17704
 me_top_release12_eco,wire_length_um,356090
+me_top_release13,bench_candidate_columns,6
+me_top_release13,bench_ctus_per_second,392707
+me_top_release13,cell_area_um2,3403.96
+me_top_release13,core_area_um2,272042
+me_top_release13,ctus_per_second_at_8_columns,523609
+me_top_release13,die_area_um2,272042
+me_top_release13,excepted_endpoints,20
+me_top_release13,exceptions,7
+me_top_release13,hold_slack_ns,0.004811
+me_top_release13,max_delays_ns,0.833
+me_top_release13,period_ns,0.833
+me_top_release13,power_mw,1094.36
+me_top_release13,setup_slack_ns,0
+me_top_release13,synth_cells,13168
+me_top_release13,timed_endpoints,17704
+me_top_release13,wire_length_um,386860
