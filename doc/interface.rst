@@ -810,9 +810,11 @@ domain, are reset to 0 by ``rst_n`` and wrap.
      - Undefined rate-control messages taken on ``rc_``. A message is
        counted one ``clk`` cycle after the rate-control decoder takes it
        from its input buffer. That is two cycles after its handshake on
-       ``rc_`` when no decoded word waits, and can be several hundred
-       cycles later while decoded command and bitmap words wait for the
-       forward bus behind current and reference words.
+       ``rc_`` when no decoded word waits. While decoded command and
+       bitmap words wait for the forward bus behind current and reference
+       words, the count waits with them, for as long as those words hold
+       the bus. That can be thousands of cycles while several partitions
+       load at once.
      - 0
    * - 0x020 + 4p
      - ``PART_CTU_COUNT[p]``, p = 0 to 7
